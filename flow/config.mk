@@ -41,7 +41,7 @@ export POST_PDN_TCL            = $(PROJECT_DIR)/flow/pdn_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY           = 0.60
-export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/post_global_place.tcl
 export POST_RESIZE_TCL         = $(PROJECT_DIR)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/detail_place_check.tcl
 export MIN_ROUTING_LAYER       = M2
