@@ -1,7 +1,9 @@
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS   := $(FLOW_WORK)/results/asap7/rukbat_nr/base
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/rukbat_nr/eco
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets DONT_USE_CELLS
 # itself, so the whole list is given on the command line.
@@ -11,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci ci-function ci-flow clean-flow
+.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views ci ci-function ci-flow clean-flow
 
 # SYNTHESIS
 synth:
@@ -28,16 +30,64 @@ place: floorplan
 	$(ORFS) place
 
 # CLOCK TREE
-# The tree stage, then the clock report at SS and FF on its placement estimate.
 cts: place
 	$(ORFS) cts
+
+# CLOCK REPORT
+# Insertion and skew at SS and FF, on the tree's placement estimate or on the final extraction.
+clock-report-cts:
 	python3 scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --rc flow/clock_wire_rc.tcl \
 		--threads $(NUM_CORES) --json $(FLOW_WORK)/reports/asap7/rukbat_nr/base/clock_report.json
 
-# LATER STAGES
-route final:
-	@echo "The $@ stage is not written yet."
-	@false
+clock-report: $(FINAL_RESULTS)/6_final.odb
+	python3 scripts/clock_report.py --odb $(FINAL_RESULTS)/6_final.odb \
+		--spef $(FINAL_RESULTS)/6_final.spef $(FINAL_RESULTS)/6_final.spef \
+		--threads $(NUM_CORES) --json build/clock_report.json
+
+# ROUTING
+# Global route with repair, detailed route with antenna repair, and filler cells.
+route: cts
+	$(ORFS) route
+
+# ECO
+# Setup and hold are read on the extracted routed database, and misses are repaired there. The
+# result is the routed database of the flow variant "eco", from which the final stage runs.
+eco: route
+	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
+	ECO_IN=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_DIR=$(FINAL_RESULTS) \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
+
+ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+# FINAL DATABASE AND GDS
+# The final report writes 6_final.odb, the netlist and the extracted SPEF, then the GDS is streamed.
+final: eco
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+# HAND-OFF VIEWS
+# Timing models and constraints, one openroad session for each corner and mode, the abstract, and
+# copies of the GDS, netlist and SPEF.
+VIEWS := $(CURDIR)/build/views
+VIEW_SESSIONS := slow-func typical-func fast-func slow-shift typical-shift fast-shift
+
+views: final
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	for session in $(VIEW_SESSIONS); do \
+	  VIEW_CORNER=$${session%-*} VIEW_MODE=$${session#*-} VIEW_DIR=$(VIEWS) \
+	  VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  VIEW_CONSTRAINTS=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 2 flow/write_views.tcl > $(VIEWS)/logs/$$session.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -L "write_views:" $(VIEWS)/logs/*.log && status=1; exit $$status
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/rukbat_nr.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/rukbat_nr.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/rukbat_nr.spef
+	ls -l $(VIEWS)
 
 # CI
 # Synthesis, floorplan and global placement, then the constraints, the floorplan and scan rules,
@@ -89,7 +139,7 @@ runs/placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 # What sign-off does not measure: control outputs known after reset (Icarus, four-state), the scan
 # chains shifted through the netlist, the SLVT and hold-buffer shares, and idle against full-load
 # power. All but xcheck need the final database, which the flow does not build yet.
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: xcheck scan-shift cell-shares idle-power own-checks
 
@@ -97,13 +147,13 @@ xcheck:
 	scripts/xcheck --out build/xcheck
 
 scan-shift: $(FINAL_ODB)
-	scripts/scan_shift --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	scripts/scan_shift --netlist $(FINAL_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
 		--out build/scan_shift --threads 4
 
 cell-shares: $(FINAL_ODB)
 	openroad -exit -no_init -python scripts/cell_shares.py --odb $(FINAL_ODB)
 
 idle-power: $(FINAL_ODB)
-	scripts/idle_power --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --out build/idle_power --threads 4
+	scripts/idle_power --odb $(FINAL_ODB) --spef $(FINAL_RESULTS)/6_final.spef --out build/idle_power --threads 4
 
 own-checks: xcheck scan-shift cell-shares idle-power

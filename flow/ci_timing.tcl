@@ -1,7 +1,11 @@
 # LIBRARIES AND DESIGN
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]] {
-  read_liberty $lib
+# The platform's own selection, since the folder also holds later copies of some libraries.
+foreach vt {LVT RVT SLVT} {
+  foreach stem {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $stem $vt]
+  }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(CI_ODB)

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import json
 import os
 import pathlib
@@ -26,10 +25,15 @@ def read_design(arguments):
 
     library_dir = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     tag = LIBRARY_CORNERS[arguments.session]
-    libraries = sorted(glob.glob(str(library_dir / f"asap7sc7p5t_*_*VT_{tag}_nldm_2*.lib*")))
+    # The platform's own selection, since the folder also holds later copies of some libraries.
+    stems = ["AO_{}_{}_nldm_211120.lib.gz", "INVBUF_{}_{}_nldm_220122.lib.gz", "OA_{}_{}_nldm_211120.lib.gz",
+             "SIMPLE_{}_{}_nldm_211120.lib.gz", "SEQ_{}_{}_nldm_220123.lib"]
+    libraries = [str(library_dir / ("asap7sc7p5t_" + stem.format(vt + "VT", tag)))
+                 for vt in ("L", "R", "SL") for stem in stems]
     libraries.append(str(library_dir / "fakeram_256x64.lib"))
-    if len(libraries) < 16:
-        sys.exit(f"found only {len(libraries)} Liberty files for the {arguments.session} corner")
+    missing = [library for library in libraries if not os.path.exists(library)]
+    if missing:
+        sys.exit(f"Liberty files missing for the {arguments.session} corner: {' '.join(missing)}")
 
     tech = Tech()
     for library in libraries:

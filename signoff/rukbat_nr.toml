@@ -9,8 +9,8 @@ to_ns = "workload_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/rukbat_nr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rukbat_nr/base/6_final.odb"
-gds = "build/flow/results/asap7/rukbat_nr/base/6_final.gds"
+odb = "build/flow/results/asap7/rukbat_nr/eco/6_final.odb"
+gds = "build/flow/results/asap7/rukbat_nr/eco/6_final.gds"
 
 # MODES
 [[mode]]
