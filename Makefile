@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views ci ci-function ci-flow clean-flow
+.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views ci ci-function ci-flow scan-check-bad clean-flow
 
 # SYNTHESIS
 synth:
@@ -99,8 +99,15 @@ ci-flow: floorplan
 	CI_ODB=$(CI_ODB) CI_SDC=constraints/func.sdc \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/ci_timing.tcl
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-		--odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb
+		--odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
 	signoff run signoff/rukbat_nr.toml --early $(CI_ODB)
+
+# SCAN CHECK ON BROKEN CHAINS
+# Copies of the placed database, each with one chain fault, must fail the floorplan and scan check
+# on the lines that the fault concerns and on no other.
+scan-check-bad:
+	openroad -exit -no_init -python scripts/break_chain.py --odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb \
+		--chains $(RESULTS)/scan_chains.txt --out build/scan_breaks
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -50,3 +50,70 @@ placement parasitics and the TT Liberty. Standard-cell power is 22.7 mW at full 
 idle (2.0%, limit 15%). There is no clock tree in this netlist, so the idle figure leaves out the
 tree's own power and is only an estimate. Seen to fail with a missing SPEF and with a bench that
 has no idle run.
+
+Scan chains in the placed database (``scripts/check_floorplan.py``)
+--------------------------------------------------------------------
+
+The floorplan check in CI now traces the chains in the globally placed database itself. Each
+chain is followed from ``scan_in[i]`` through SI and QN of each flop to ``scan_out[i]``, through
+any buffers and inverters on the way, and must neither fork, stop nor loop. Every scan flop must
+be on exactly one chain, except the synchroniser flops (instances of ``sync_2ff`` and
+``reset_sync``), which must be off every chain with SI on their own D or on a tie. Each chain
+flop's clock is traced back to its port as the stitcher does, chains 0 to 6 must hold only
+``core_clk`` flops and chain 7 only ``hclk`` flops, and no chain may end on a synchroniser first
+stage. The stitcher cuts the core flops into seven strips of equal count, so the core chains
+must differ by one flop at most. Order, length and inversion flags must match the chain file,
+which ``ci-flow`` passes with ``--chains``.
+
+We ran it on copies of the stitched ``3_3_place_gp.odb``, its ``scan_chains.txt`` and
+``1_synth.odb`` from the current flow (about 10 s):
+
+.. code-block:: text
+
+   PASS  scan chain 0 from scan_in[0] to scan_out[0]:  2183 flops
+   PASS  scan chain 7 from scan_in[7] to scan_out[7]:  784 flops
+   PASS  every scan flop on exactly one chain:  16070 on chains, 20 synchroniser flops left out
+   PASS  synchroniser flops off the chains:  22 under sync_2ff or reset_sync, 20 of them scan flops
+   PASS  no chain ends on a synchroniser first stage:  11 first stages
+   PASS  core chain lengths within one flop:  2183 to 2184 flops, hclk chain 784
+   FLOORPLAN CHECK PASS (0 failed)
+
+``make scan-check-bad`` runs ``scripts/break_chain.py``, which writes four broken copies of the
+placed database into ``build/scan_breaks`` and runs the check on each. A copy passes only if the
+check fails on exactly the lines listed for its fault. It takes about 45 s. The check before this
+change passed all four copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - fault
+     - before
+     - after
+   * - swap
+     - SI of chain 2 position 1000 moved to the QN of chain 5 position 1000
+     - PASS
+     - FAIL on chains 2 and 5 (ends, forks), one chain per flop (2,367 off every chain),
+       length balance, chain file
+   * - hclk
+     - chain 7 position 300 taken out and put between chain 0 positions 1000 and 1001
+     - PASS
+     - FAIL on the clock of each chain (chain 0 position 1001 on ``hclk``), chain file
+   * - open
+     - ``scan_out_3_buffer`` input disconnected
+     - PASS
+     - FAIL on chain 3 only (ends without reaching ``scan_out[3]``)
+   * - synchroniser
+     - ``u_sync_core_reset`` first stage appended to the end of chain 7
+     - PASS
+     - FAIL on synchroniser flops off the chains, their SI, chain end on a first stage,
+       chain file
+
+By hand we also made the check fail on a chain file with one flipped inversion flag, one with a
+flop line missing from five chains, one with a repeated chain index, and a missing chain file.
+
+Not covered: a chain may pass through any number of buffers and inverters, so a missing port
+buffer is not reported. Synchronisers are found through the module hierarchy kept in the
+database, and the check fails if none is found. The check has been run only on the globally
+placed database, not after placement repair or the clock tree. ``scan-check-bad`` is not part of
+``make ci``.

@@ -24,6 +24,12 @@ PIN_EDGES = [
     (r"scan_en|test_mode|scan_in\[\d\]|scan_out\[\d\]", "south"),
 ]
 
+CHAIN_CLOCKS = ["core_clk"] * 7 + ["hclk"]
+SYNCHRONISER_MODULE = r"(sync_2ff|reset_sync)(\$.*)?"
+BUFFER = re.compile(r"(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"(INV|CKINV)")
+SHOWN = 5                       # offenders named in a FAIL line
+
 
 class Report:
     def __init__(self):
@@ -87,11 +93,120 @@ def driven_from_port(net, port):
     return False
 
 
+def first(items):
+    items = list(items)
+    return f"{len(items)}: {'; '.join(items[:SHOWN])}" if items else ""
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def clock_port(net):
+    # Same walk as the stitcher: through clock gates, buffers and inverters to a port.
+    for _ in range(16):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif BUFFER.match(master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def scan_sinks(net, inverted):
+    """Scan inputs and scan_out ports that a net reaches directly or through buffers and inverters,
+    each with the inversion on the way."""
+    sinks = []
+    pending = [(net, inverted)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
+                sinks.append((bterm.getName(), inverted))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and master.startswith("SDFH"):
+                sinks.append((inst, inverted))
+            elif pin == "A" and BUFFER.match(master):
+                pending.append((inst.findITerm("Y").getNet(), inverted ^ bool(INVERTER.match(master))))
+    return sinks
+
+
+def trace_chain(block, index, functional):
+    """Follows chain index from scan_in through SI and QN of each flop. Returns the flops with their
+    inversion flags, and the fault that stopped the trace, if any."""
+    port = block.findBTerm(f"scan_in[{index}]")
+    if port is None or port.getNet() is None:
+        return [], f"scan_in[{index}] is missing or unconnected"
+    net = port.getNet()
+    inverted = False
+    flops = []
+    seen = set()
+    while True:
+        # A synchroniser whose SI is its own D sits on a chain net for its function, not as a link.
+        sinks = [(sink, flag) for sink, flag in scan_sinks(net, inverted)
+                 if isinstance(sink, str) or sink.getName() not in functional]
+        after = plain_name(flops[-1][0].getName()) if flops else f"scan_in[{index}]"
+        if not sinks:
+            return flops, f"ends after {after} without reaching scan_out[{index}]"
+        if len(sinks) > 1:
+            names = [sink if isinstance(sink, str) else plain_name(sink.getName()) for sink, _ in sinks]
+            return flops, f"forks after {after} into {', '.join(names[:SHOWN])}"
+        sink, inverted = sinks[0]
+        if isinstance(sink, str):
+            return flops, None if sink == f"scan_out[{index}]" else f"reaches {sink} after {after}"
+        if sink.getName() in seen:
+            return flops, f"loops back to {plain_name(sink.getName())}"
+        seen.add(sink.getName())
+        flops.append((sink, inverted))
+        net = sink.findITerm("QN").getNet()
+        inverted = not inverted
+
+
+def read_chain_file(path):
+    """Chains as the stitcher wrote them, or the reason they cannot be read."""
+    if not pathlib.Path(path).is_file():
+        return [], f"cannot read {path}"
+    chains = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if re.fullmatch(r"chain \d+ clock \w+ length \d+ in \S+ out \S+", " ".join(words)):
+            chains.append({"index": int(words[1]), "clock": words[3], "length": int(words[5]),
+                           "in": words[7], "out": words[9], "flops": []})
+        elif re.fullmatch(r"flop \d+ [01] \S+", " ".join(words)) and chains \
+                and int(words[1]) == len(chains[-1]["flops"]):
+            chains[-1]["flops"].append((words[3], int(words[2])))
+        elif words:
+            return [], f"line {number} is not a chain or flop line: {line[:60]}"
+    if not chains:
+        return [], f"{path} lists no chain"
+    return chains, None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--chains", required=True, help="chain file written by the scan stitch")
     args = parser.parse_args()
 
     db, block = read_block(args.odb)
@@ -248,6 +363,116 @@ def main():
     gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
     loose = [inst.getName() for inst in gates if not driven_from_port(inst.findITerm("SE").getNet(), "scan_en")]
     report.check("every clock gate test enable on scan_en", not loose, f"{len(loose)}: {' '.join(loose[:5])}")
+
+    # SYNCHRONISERS
+    # Their flops are found by hierarchy, and a first stage is one whose D does not come from a flop
+    # of its own synchroniser.
+    prefixes = [module.getModInst().getHierarchicalName() + "/" for module in block.getModules()
+                if re.fullmatch(SYNCHRONISER_MODULE, module.getName()) and module.getModInst() is not None]
+    report.check("synchronisers found in the hierarchy", bool(prefixes), f"{len(prefixes)} instances")
+    synchroniser_of = {}
+    for inst in block.getInsts():
+        prefix = next((prefix for prefix in prefixes if inst.getName().startswith(prefix)), None)
+        if prefix is not None and inst.getMaster().isSequential():
+            synchroniser_of[inst.getName()] = prefix
+    first_stages = set()
+    for name, prefix in synchroniser_of.items():
+        net = block.findInst(name).findITerm("D").getNet()
+        source = None
+        for _ in range(4):
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+            if len(drivers) != 1 or not BUFFER.match(drivers[0].getMaster().getName()):
+                source = drivers[0] if len(drivers) == 1 else None
+                break
+            net = drivers[0].findITerm("A").getNet()
+        if source is None or synchroniser_of.get(source.getName()) != prefix:
+            first_stages.add(name)
+    synchroniser_scan = [inst for inst in scan if inst.getName() in synchroniser_of]
+    unsafe = []
+    for inst in synchroniser_scan:
+        scan_input = inst.findITerm("SI").getNet()
+        drivers = [iterm.getInst().getMaster().getName() for iterm in scan_input.getITerms()
+                   if iterm.isOutputSignal()] if scan_input else []
+        tied = len(drivers) == 1 and drivers[0].startswith("TIE")
+        if scan_input is None or not (scan_input == inst.findITerm("D").getNet() or tied):
+            unsafe.append(f"{plain_name(inst.getName())} SI on {scan_input.getName() if scan_input else 'nothing'}")
+    functional = {inst.getName() for inst in synchroniser_scan
+                  if inst.findITerm("SI").getNet() == inst.findITerm("D").getNet()}
+
+    # CHAINS
+    file_chains, file_fault = read_chain_file(args.chains)
+    ports_in = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName())]
+    ports_out = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", bterm.getName())]
+    count = len(CHAIN_CLOCKS)
+    report.check(f"exactly {count} scan chains",
+                 len(ports_in) == len(ports_out) == len(file_chains) == count,
+                 f"{len(ports_in)} scan_in, {len(ports_out)} scan_out, {len(file_chains)} in the chain file")
+    chains = []
+    for index in range(count):
+        flops, fault = trace_chain(block, index, functional)
+        chains.append(flops)
+        report.check(f"scan chain {index} from scan_in[{index}] to scan_out[{index}]", fault is None,
+                     fault or f"{len(flops)} flops")
+
+    membership = {}
+    for index, flops in enumerate(chains):
+        for position, (inst, _) in enumerate(flops):
+            membership.setdefault(inst.getName(), []).append(f"{index}.{position}")
+    missing = [plain_name(inst.getName()) for inst in scan
+               if inst.getName() not in synchroniser_of and inst.getName() not in membership]
+    repeated = [f"{plain_name(name)} at {' and '.join(places)}" for name, places in membership.items() if len(places) > 1]
+    report.check("every scan flop on exactly one chain", not missing and not repeated,
+                 f"{len(membership)} on chains, {len(synchroniser_scan)} synchroniser flops left out"
+                 if not missing and not repeated else
+                 "; ".join(part for part in (f"off every chain {first(missing)}" if missing else "",
+                                            f"on two chains {first(repeated)}" if repeated else "") if part))
+
+    on_chain = [f"{plain_name(name)} in chain {membership[name][0]}" for name in synchroniser_of if name in membership]
+    report.check("synchroniser flops off the chains", not on_chain,
+                 f"{len(synchroniser_of)} under sync_2ff or reset_sync, {len(synchroniser_scan)} of them scan flops"
+                 if not on_chain else first(on_chain))
+    report.check("synchroniser scan inputs on their own D or tied", not unsafe, first(unsafe))
+    ends = [f"chain {index} ends on {plain_name(flops[-1][0].getName())}" for index, flops in enumerate(chains)
+            if flops and flops[-1][0].getName() in first_stages]
+    report.check("no chain ends on a synchroniser first stage", not ends and bool(first_stages),
+                 first(ends) if ends else f"{len(first_stages)} first stages")
+
+    strays = []
+    for index, flops in enumerate(chains):
+        for position, (inst, _) in enumerate(flops):
+            port = clock_port(inst.findITerm("CLK").getNet())
+            if port != CHAIN_CLOCKS[index]:
+                strays.append(f"chain {index} position {position} {plain_name(inst.getName())} on {port or 'no port'}")
+    report.check("chains 0 to 6 on core_clk, chain 7 on hclk", not strays, first(strays))
+
+    # The stitcher cuts the core flops into strips of equal count, one a chain, so the core chains
+    # differ by one flop at most. The hclk chain takes every hclk flop and is not balanced with them.
+    core_lengths = [len(chains[index]) for index, clock in enumerate(CHAIN_CLOCKS) if clock == "core_clk"]
+    report.check("core chain lengths within one flop", max(core_lengths) - min(core_lengths) <= 1,
+                 f"{min(core_lengths)} to {max(core_lengths)} flops, hclk chain {len(chains[-1])}")
+
+    differences = [file_fault] if file_fault else []
+    listed_indices = sorted(entry["index"] for entry in file_chains)
+    if file_chains and listed_indices != list(range(count)):
+        differences.append(f"chains listed as {' '.join(map(str, listed_indices))}")
+    for entry in file_chains:
+        index = entry["index"]
+        if not 0 <= index < count:
+            differences.append(f"chain {index} has no ports")
+            continue
+        expected = (CHAIN_CLOCKS[index], f"scan_in[{index}]", f"scan_out[{index}]")
+        if (entry["clock"], entry["in"], entry["out"]) != expected:
+            differences.append(f"chain {index} is listed on {entry['clock']}, {entry['in']} to {entry['out']}")
+        traced = [(plain_name(inst.getName()), int(flag)) for inst, flag in chains[index]]
+        if not entry["length"] == len(entry["flops"]) == len(traced):
+            differences.append(f"chain {index} length {entry['length']} listed with {len(entry['flops'])} flops, "
+                               f"{len(traced)} traced")
+        for position, (listed, found) in enumerate(zip(entry["flops"], traced)):
+            if listed != found:
+                differences.append(f"chain {index} position {position} listed {listed[0]} flag {listed[1]}, "
+                                   f"traced {found[0]} flag {found[1]}")
+                break
+    report.check("chains agree with the chain file", not differences, first(differences))
 
     print(f"FLOORPLAN CHECK {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")
     sys.exit(1 if report.failures else 0)
