@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=ahb",
-      "+test=tables"
+      "+test=tables",
+      "+test=frame_late_row"
     ]
   },
   "spec": "doc/specification.rst",

@@ -523,8 +523,54 @@ def case_tables(rng):
     return case
 
 
+# Beats lost late in the first rows of a stripe, each case followed by a good stripe: the input,
+# the row and beat lost, whether both inputs come slowly, and the good stripe's height. Rows 9 to
+# 11 are written while band 0 is matched, and the slow cases leave the matcher trailing the write
+# pointer. Each broken stripe is sent up to the row after the loss, which the drain discards.
+# tb/rukbat_nr_tb.sv keeps the same list.
+LATE_LOSSES = [
+    ("ambient", 9, 40, False, 4),
+    ("ambient", 9, 127, False, 4),
+    ("ambient", 10, 64, False, 4),
+    ("ambient", 11, 100, False, 4),
+    ("ambient", 12, 10, False, 4),
+    ("ambient", 17, 90, False, 12),
+    ("flash", 9, 5, False, 4),
+    ("ambient", 9, 70, True, 4),
+    ("ambient", 11, 20, True, 4),
+    ("ambient", 13, 120, True, 4),
+]
+
+
+def case_frame_late_row(rng):
+    case = Case("frame_late_row")
+    tall = case.table_set(typical_tables(24, range_shift=2))
+    short = {height: case.table_set(typical_tables(height, range_shift=1, shadow_thr=40))
+             for height in sorted({loss[4] for loss in LATE_LOSSES})}
+
+    for source, row, beat, _, good_lines in LATE_LOSSES:
+        ambient = textured_frame(rng, row + 2)
+        flash = flash_of(rng, ambient, -1, 1, 1.2, 20)
+        ambient_beats = input_beats(rng, ambient)
+        flash_beats = input_beats(rng, flash)
+        lost = ambient_beats if source == "ambient" else flash_beats
+        del lost[row * model.BEATS_PER_LINE + beat]
+        broken = case.segment(ambient_beats, flash_beats)
+
+        ambient = textured_frame(rng, good_lines)
+        good = stripe_segment(case, rng, ambient, flash_of(rng, ambient, 2, -1, 1.1, 15))
+
+        case.program(tall, True)
+        case.run(broken)
+        assert case.stream.stripes[-1].kind == "broken" and case.stream.draining
+        case.program(short[good_lines], True)
+        case.run(good)
+        assert case.stream.stripes[-1].kind == "complete"
+    return case
+
+
 CASES = [case_workload, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
-         case_resets, case_reset_min, case_ahb, case_tables]
+         case_resets, case_reset_min, case_ahb, case_tables, case_frame_late_row]
 
 
 def main():

@@ -1662,6 +1662,104 @@ module rukbat_nr_tb;
     finish_case();
   endtask
 
+  // One beat lost in rows 9 to 17 of a stripe, with both inputs at full rate or slow, each loss
+  // followed by a good stripe. The list follows LATE_LOSSES in model/gen_cases.py.
+  localparam int LATE_LOSSES = 10;
+
+  int late_row [LATE_LOSSES] = '{9, 9, 10, 11, 12, 17, 9, 9, 11, 13};
+  int late_beat [LATE_LOSSES] = '{40, 127, 64, 100, 10, 90, 5, 70, 20, 120};
+  bit late_flash [LATE_LOSSES] = '{0, 0, 0, 0, 0, 0, 1, 0, 0, 0};
+  bit late_slow [LATE_LOSSES] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1};
+
+  task automatic test_frame_late_row();
+    string  what;
+    string  source;
+    string  rate;
+    int     broken;
+    int     beat_cycles;
+    int     quiet;
+    int     total;
+    longint line_cycles;
+    longint began;
+    longint limit;
+    logic [31:0] status;
+    load_case("frame_late_row");
+    set_watchdog(3);
+    line_cycles = 768 * cycles_per_pixel;
+    for (int loss = 0; loss < LATE_LOSSES; loss++) begin
+      source = late_flash[loss] ? "flash" : "ambient";
+      rate = late_slow[loss] ? "slow" : "at full rate";
+      what = $sformatf("%s beat %0d of row %0d lost, inputs %s", source, late_beat[loss], late_row[loss], rate);
+      broken = 2 * loss;
+
+      // Broken stripe
+      program_set(step_argument(step_index) & 32'hFFFF, 1);
+      if (late_slow[loss]) begin
+        source_gap_percent = '{100, 100};
+        source_gap_min = '{20, 20};
+        source_gap_max = '{40, 40};
+        beat_cycles = 41;
+      end else begin
+        source_gap_percent = '{0, 0};
+        beat_cycles = 6 * cycles_per_pixel;
+      end
+      run_segment(step_argument(step_index));
+      began = core_cycles;
+
+      // Every beat of the stripe taken, by the write or by the drain
+      limit = began + longint'(late_row[loss] + 2) * 128 * beat_cycles + 4 * line_cycles;
+      while (!(sources_idle() || core_cycles > limit)) begin
+        @(negedge core_clk);
+      end
+      if (!sources_idle()) begin
+        fail($sformatf("%s: inputs blocked %0d cycles after the stripe began (%0d ambient, %0d flash beats left), output stopped at line %0d beat %0d",
+                       what, core_cycles - began, source_remaining[0], source_remaining[1], monitor_beat / 128,
+                       monitor_beat % 128));
+        return;
+      end
+
+      // Output of the broken stripe ends at a line boundary
+      limit = core_cycles + 4 * line_cycles;
+      quiet = 0;
+      total = monitor_total;
+      while (!(quiet > 2 * line_cycles || core_cycles > limit)) begin
+        @(negedge core_clk);
+        quiet = (monitor_total == total) ? quiet + 1 : 0;
+        total = monitor_total;
+      end
+      if (quiet <= 2 * line_cycles || monitor_stripe != broken || monitor_beat % 128 != 0) begin
+        fail($sformatf("%s: output of the broken stripe still running or stopped at line %0d beat %0d",
+                       what, monitor_beat / 128, monitor_beat % 128));
+        return;
+      end
+      poll_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, 2000, {what, ": STATUS.FRAME_ERROR"});
+      ahb_read(ADDRESS_IRQ_STATUS, status);
+      if (status != IRQ_FRAME_ERROR) begin
+        fail($sformatf("%s: IRQ_STATUS 0x%0h, expected FRAME_ERROR alone", what, status));
+      end
+      clear_irq_status();
+
+      // Good stripe
+      program_set(step_argument(step_index) & 32'hFFFF, 1);
+      source_gap_percent = '{0, 0};
+      run_segment(step_argument(step_index));
+      began = core_cycles;
+      limit = began + stripe_budget(stripe_height(broken + 1));
+      while (!(monitor_stripe > broken + 1 || core_cycles > limit)) begin
+        @(negedge core_clk);
+      end
+      if (monitor_stripe <= broken + 1) begin
+        fail($sformatf("%s: stripe after the framing error incomplete %0d cycles after it began, output at stripe %0d line %0d beat %0d",
+                       what, core_cycles - began, monitor_stripe, monitor_beat / 128, monitor_beat % 128));
+        return;
+      end
+      stripe_done_event({what, ": stripe done after the framing error"});
+      poll_register(ADDRESS_STATUS, 32'hF, 32'h0, 2000, {what, ": STATUS after the good stripe"});
+      $display("%s: next stripe done %0d cycles after it began", what, stripe_end_cycle[broken + 1] - began);
+    end
+    finish_case();
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1685,6 +1783,7 @@ module rukbat_nr_tb;
       "reset_min":    test_reset_min();
       "ahb":          test_ahb();
       "tables":       test_tables();
+      "frame_late_row": test_frame_late_row();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
