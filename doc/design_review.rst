@@ -114,3 +114,15 @@ runs/.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
      - the IR run's notes: open
+   * - DR-16
+     - high
+     - With both inputs at full rate, output row 0 could start on the first vector of band 0
+       while row 9 was still being written. A beat lost in row 9 ends that row one word early,
+       the matcher waits for the missing word before block 95, and output row 0 stalls at pixel
+       760. The drain waits for a line boundary that never comes, so both inputs stay blocked
+       until a core reset. Slow inputs put more rows at risk.
+     - An output row starts only when every vector of its band is ready and its input rows
+       are written whole, so a started row waits only for output credits. Band ``b`` still
+       fits the 3 line times from the start of input row ``8b+9`` to output row ``8b``.
+     - bench run ``test=frame_late_row`` (a beat lost in rows 9 to 17, at full rate and with
+       slow inputs, each followed by a good stripe)

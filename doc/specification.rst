@@ -296,11 +296,15 @@ before it issues row ``y``.
 Window unit and issue
 ~~~~~~~~~~~~~~~~~~~~~
 
-The window unit produces output rows in order. Row ``y`` may start when its band's vectors
-are ready and ambient row ``min(y+2, H-1)`` and flash row ``min(y+4, H-1)`` have been
+The window unit produces output rows in order. Row ``y`` may start when all 96 vectors of its
+band are ready and ambient row ``min(y+2, H-1)`` and flash row ``min(y+4, H-1)`` have been
 written whole. It keeps a sliding set of words for each of the five ambient and nine flash
 rows and forms both 5x5 windows of each pixel with the clamping above. Each cycle it hands
 ``LANES`` taps to the tap lanes, tap ``t`` to lane ``t mod LANES`` in pass ``t div LANES``.
+
+A row that has started waits for nothing but output credits. After a framing error the line in
+progress therefore always completes, whichever row the failing pair was in, and a row that has
+not started never starts.
 
 The output FIFO holds whole beats. The window issues a pixel only when the FIFO has room for
 every pixel in flight, counting credits in pixels: it starts with the FIFO's capacity,
