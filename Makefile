@@ -100,6 +100,7 @@ ci-flow: floorplan
 		openroad -exit -no_init -threads $(NUM_CORES) flow/ci_timing.tcl
 	openroad -exit -no_init -python scripts/check_floorplan.py \
 		--odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-check-bad
 	signoff run signoff/rukbat_nr.toml --early $(CI_ODB)
 
 # SCAN CHECK ON BROKEN CHAINS
