@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 source $::env(RUKBAT_SDC)
 set_propagated_clock [all_clocks]
 
+# DESIGN REPAIR
+# Each copied leaf gate shares the enable net of its original, which left one inverter driving
+# 82 gates with 1.2 ns of slew in run 05, so slew and capacitance are repaired ahead of timing.
+estimate_parasitics -placement
+repair_design_helper
+
 # TIMING REPAIR
 # Setup is repaired to a margin, because legalising the hold buffers afterwards moves cells on
 # the worst paths by a few ps.
