@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_random",
       "+test=idle",
       "+test=alternating",
       "+test=heights",

@@ -32,6 +32,7 @@ class Case:
         self.segments = []
         self.steps = []
         self.stream = StreamModel()
+        self.notes = []
 
     def table_set(self, tables):
         self.table_sets.append(tables.copy())
@@ -124,7 +125,8 @@ class Case:
                     statistics[key] = statistics.get(key, 0) + value
         return (f"{self.name}: {len(self.segments)} segments, {len(self.steps)} steps, "
                 f"stripes {kinds.count('complete')} complete, {kinds.count('broken')} broken, "
-                f"{kinds.count('abandoned')} abandoned; pixels {statistics}")
+                f"{kinds.count('abandoned')} abandoned; pixels {statistics}"
+                + "".join(f"\n  {note}" for note in self.notes))
 
 
 def write_hex(path, words, digits):
@@ -167,6 +169,101 @@ def banded_flash(rng, ambient, shifts, gain, noise):
     return flash
 
 
+def smooth_noise(rng, height, width, cell):
+    """Gaussian values on a grid of cell pixels, interpolated bilinearly."""
+    grid_rows = height // cell + 2
+    grid_columns = width // cell + 2
+    grid = rng.standard_normal((grid_rows, grid_columns))
+    rows = np.arange(height) / cell
+    columns = np.arange(width) / cell
+    across = np.array([np.interp(columns, np.arange(grid_columns), line) for line in grid])
+    return np.array([np.interp(rows, np.arange(grid_rows), across[:, column]) for column in range(width)]).T
+
+
+def sensor_frame(rng, signal, read_noise=2.0, shot_gain=0.25):
+    """Signal in DN with read and shot noise, quantised to 10 bits."""
+    sigma = np.sqrt(read_noise ** 2 + shot_gain * np.maximum(signal, 0.0))
+    return np.clip(np.rint(signal + sigma * rng.standard_normal(signal.shape)), 0, 1023).astype(np.int64)
+
+
+SCENE_MARGIN = 2
+
+
+def scene_reflectance(rng, height, width):
+    rows = np.arange(height)[:, None]
+    columns = np.arange(width)[None, :]
+
+    # Shading
+    reflectance = 0.45 + 0.15 * np.sin(columns / 150.0) + 0.05 * np.cos(rows / 20.0 + columns / 90.0)
+
+    # Objects with straight and slanted edges
+    for _ in range(9):
+        left = rng.integers(0, width)
+        extent = rng.integers(20, 120)
+        slope = rng.uniform(-1.5, 1.5)
+        offset = columns - left - slope * rows
+        reflectance = np.where((offset >= 0) & (offset < extent), rng.uniform(0.1, 0.9), reflectance)
+
+    # Texture
+    reflectance = reflectance + 0.06 * smooth_noise(rng, height, width, 8) + 0.03 * smooth_noise(rng, height, width, 2)
+    return np.clip(reflectance, 0.03, 1.0)
+
+
+def capture_pair(rng, height, shifts):
+    """Ambient and flash captures of one scene. The flash adds a light that falls off across the
+    stripe, a cast shadow and glints, and sees the scene moved by shifts[region][band // 2] in
+    regions of 96 columns. Returns both frames and the moved offset of every block."""
+    scene_height = height + 2 * SCENE_MARGIN
+    scene_width = WIDTH + 2 * SCENE_MARGIN
+    reflectance = scene_reflectance(rng, scene_height, scene_width)
+    rows = np.arange(scene_height)[:, None]
+    columns = np.arange(scene_width)[None, :]
+
+    # Lighting
+    ambient_light = 420.0 * (0.8 + 0.2 * np.cos((columns - 200) / 300.0)) + 0.0 * rows
+    flash_light = 420.0 * np.exp(-((columns - 300) / 600.0) ** 2) + 0.0 * rows
+    cast_shadow = (columns - 520 - 0.7 * rows >= 0) & (columns - 520 - 0.7 * rows < 40)
+    flash_light = np.where(cast_shadow, 0.05 * flash_light, flash_light)
+    ambient_signal = reflectance * ambient_light
+    flash_signal = reflectance * (ambient_light + flash_light)
+    for _ in range(20):
+        centre_row = rng.uniform(0, scene_height)
+        centre_column = rng.uniform(0, scene_width)
+        radius = rng.uniform(2.0, 5.0)
+        glint = np.exp(-((rows - centre_row) ** 2 + (columns - centre_column) ** 2) / (2 * radius * radius))
+        flash_signal = flash_signal + 1000.0 * glint
+
+    # Local motion between the two exposures
+    bands = (height + 7) // 8
+    block_dx = np.empty((bands, model.BLOCKS_PER_BAND), dtype=np.int64)
+    block_dy = np.empty_like(block_dx)
+    for band in range(bands):
+        for region in range(8):
+            dx, dy = shifts[region][(band // 2) % len(shifts[region])]
+            block_dx[band, 12 * region:12 * region + 12] = dx
+            block_dy[band, 12 * region:12 * region + 12] = dy
+    pixel_dx = np.repeat(np.repeat(block_dx, 8, axis=0), 8, axis=1)[:height]
+    pixel_dy = np.repeat(np.repeat(block_dy, 8, axis=0), 8, axis=1)[:height]
+    flash_rows = np.arange(height)[:, None] + SCENE_MARGIN - pixel_dy
+    flash_columns = np.arange(WIDTH)[None, :] + SCENE_MARGIN - pixel_dx
+
+    visible = (slice(SCENE_MARGIN, SCENE_MARGIN + height), slice(SCENE_MARGIN, SCENE_MARGIN + WIDTH))
+    ambient = sensor_frame(rng, ambient_signal[visible])
+    flash = sensor_frame(rng, flash_signal[flash_rows, flash_columns])
+    return ambient, flash, block_dx, block_dy
+
+
+def neighbour_difference(frame):
+    return float(np.mean(np.abs(np.diff(frame, axis=1))))
+
+
+def bit_toggles(beats):
+    """Mean count of tdata[59:0] bits that change from one beat to the next."""
+    words = np.array([beat.data & ((1 << 60) - 1) for beat in beats], dtype=np.uint64)
+    changed = words[1:] ^ words[:-1]
+    return float(np.mean([bin(int(word)).count("1") for word in changed]))
+
+
 def input_beats(rng, frame):
     height = frame.shape[0]
     return model.frame_beats(frame, rng.integers(0, 16, (height, model.BEATS_PER_LINE)))
@@ -192,13 +289,44 @@ def marked(beats, index, last=None, user=None):
 
 # CASES
 
-def case_workload(rng):
-    case = Case("workload")
-    tables = case.table_set(typical_tables(32))
-    segment = stripe_segment(case, rng, random_frame(rng, 32), random_frame(rng, 32))
+WORKLOAD_LINES = 32
+
+
+def sustained_case(name, ambient, flash, rng):
+    case = Case(name)
+    tables = case.table_set(typical_tables(WORKLOAD_LINES))
+    ambient_beats = input_beats(rng, ambient)
+    flash_beats = input_beats(rng, flash)
+    segment = case.segment(ambient_beats, flash_beats)
     case.program(tables, True)
     case.run(segment)
+    output_beats = case.stream.stripes[0].beats()
+    case.notes.append(f"mean neighbour difference ambient {neighbour_difference(ambient):.1f}, "
+                      f"flash {neighbour_difference(flash):.1f}; tdata bits changed per beat ambient "
+                      f"{bit_toggles(ambient_beats):.1f}, flash {bit_toggles(flash_beats):.1f}, "
+                      f"output {bit_toggles(output_beats):.1f}")
     return case
+
+
+def case_workload(rng):
+    shifts = [[(-2, -1), (0, 0)], [(-1, 0), (1, 1)], [(0, 1), (2, 0)], [(1, 1), (0, -1)],
+              [(2, 0), (-1, -2)], [(1, -2), (1, 0)], [(0, 0), (-2, 2)], [(-1, 2), (2, 2)]]
+    ambient, flash, block_dx, block_dy = capture_pair(rng, WORKLOAD_LINES, shifts)
+    case = sustained_case("workload", ambient, flash, rng)
+
+    statistics = case.stream.stripes[0].statistics
+    vector_dx, vector_dy = statistics["vectors"]
+    found = np.mean((vector_dx == block_dx) & (vector_dy == block_dy))
+    offsets = len(set(zip(vector_dx.ravel().tolist(), vector_dy.ravel().tolist())))
+    case.notes.append(f"{offsets} distinct vectors, {100 * found:.0f}% of the blocks at the moved offset")
+    for key in ("shadow", "specular", "ratio"):
+        assert statistics.get(key, 0) >= 100, f"workload: only {statistics.get(key, 0)} pixels of kind {key}"
+    assert offsets >= 10, f"workload: only {offsets} distinct vectors"
+    return case
+
+
+def case_workload_random(rng):
+    return sustained_case("workload_random", random_frame(rng, WORKLOAD_LINES), random_frame(rng, WORKLOAD_LINES), rng)
 
 
 def case_idle(rng):
@@ -523,8 +651,10 @@ def case_tables(rng):
     return case
 
 
-CASES = [case_workload, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
-         case_resets, case_reset_min, case_ahb, case_tables]
+# Each case draws from a generator seeded by its place in this list. The random workload holds
+# the first place and seed, so it repeats the former workload stripe; new cases go at the end.
+CASES = [case_workload_random, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
+         case_resets, case_reset_min, case_ahb, case_tables, case_workload]
 
 
 def main():

@@ -2,10 +2,12 @@ include = "signoff/rukbat_nr.limits.toml"
 design = "design.json"
 
 # POWER
+# Static IR drop is computed at this run's power, so it is the worst case of uncorrelated random
+# pixels. The idle limit takes its full load from the image-like run test=workload instead.
 [power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "test=workload_random"
+from_ns = "random_start_ns"
+to_ns = "random_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/rukbat_nr/base/1_2_yosys.v"

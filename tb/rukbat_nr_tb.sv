@@ -928,12 +928,14 @@ module rukbat_nr_tb;
 
   // TESTS
 
-  // Sustained random pixels, inputs always valid and output always ready
-  task automatic test_workload();
+  // SUSTAINED WORKLOADS
+  // One full-rate stripe, inputs always valid and output always ready. Prints the rate and the
+  // window from the end of output line 1 to the end of line H-13, which gives the power figures.
+  task automatic sustained_stripe(string name, string rate_figure, string window_prefix);
     int height;
     int last_line;
     int cycles_per_kpixel;
-    load_case("workload");
+    load_case(name);
     set_watchdog(2);
     program_set(0, 1);
     run_segment(0);
@@ -941,13 +943,27 @@ module rukbat_nr_tb;
     height = stripe_height(0);
     last_line = height - 13;
     cycles_per_kpixel = per_kpixel(line_end_cycle[last_line] - line_end_cycle[1], last_line - 1);
-    $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE cycles_per_kpixel %0d", cycles_per_kpixel);
-    $display("FIGURE workload_start_ns %0d", $rtoi(line_end_time[1]));
-    $display("FIGURE workload_end_ns %0d", $rtoi(line_end_time[last_line]));
-    stripe_done_event("workload stripe done");
+    $display("FIGURE %s %0d", rate_figure, cycles_per_kpixel);
+    $display("FIGURE %sstart_ns %0d", window_prefix, $rtoi(line_end_time[1]));
+    $display("FIGURE %send_ns %0d", window_prefix, $rtoi(line_end_time[last_line]));
+    if (cycles_per_kpixel * 100 > 102 * 1000 * cycles_per_pixel) begin
+      fail($sformatf("%0d cycles per 1000 pixels in %s, above 1.02 x %0d", cycles_per_kpixel, name,
+                     1000 * cycles_per_pixel));
+    end
+    stripe_done_event({name, " stripe done"});
     ahb_expect(ADDRESS_CTRL, 32'h1, "COMMIT cleared by the copy");
     finish_case();
+  endtask
+
+  // Image-like ambient and flash pair, the full load of the idle limit
+  task automatic test_workload();
+    $display("FIGURE lanes %0d", lanes);
+    sustained_stripe("workload", "cycles_per_kpixel", "workload_");
+  endtask
+
+  // Uncorrelated random pixels, the worst case for IR drop
+  task automatic test_workload_random();
+    sustained_stripe("workload_random", "random_cycles_per_kpixel", "random_");
   endtask
 
   // A drained stripe, then the clocks alone
@@ -1676,6 +1692,7 @@ module rukbat_nr_tb;
     start_up();
     case (test_name)
       "workload":     test_workload();
+      "workload_random": test_workload_random();
       "idle":         test_idle();
       "alternating":  test_alternating();
       "heights":      test_heights();
