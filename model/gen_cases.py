@@ -292,9 +292,9 @@ def marked(beats, index, last=None, user=None):
 WORKLOAD_LINES = 32
 
 
-def sustained_case(name, ambient, flash, rng):
+def sustained_case(name, ambient, flash, rng, tables):
     case = Case(name)
-    tables = case.table_set(typical_tables(WORKLOAD_LINES))
+    tables = case.table_set(tables)
     ambient_beats = input_beats(rng, ambient)
     flash_beats = input_beats(rng, flash)
     segment = case.segment(ambient_beats, flash_beats)
@@ -312,7 +312,7 @@ def case_workload(rng):
     shifts = [[(-2, -1), (0, 0)], [(-1, 0), (1, 1)], [(0, 1), (2, 0)], [(1, 1), (0, -1)],
               [(2, 0), (-1, -2)], [(1, -2), (1, 0)], [(0, 0), (-2, 2)], [(-1, 2), (2, 2)]]
     ambient, flash, block_dx, block_dy = capture_pair(rng, WORKLOAD_LINES, shifts)
-    case = sustained_case("workload", ambient, flash, rng)
+    case = sustained_case("workload", ambient, flash, rng, typical_tables(WORKLOAD_LINES))
 
     statistics = case.stream.stripes[0].statistics
     vector_dx, vector_dy = statistics["vectors"]
@@ -326,7 +326,13 @@ def case_workload(rng):
 
 
 def case_workload_random(rng):
-    return sustained_case("workload_random", random_frame(rng, WORKLOAD_LINES), random_frame(rng, WORKLOAD_LINES), rng)
+    # A flat range table keeps every tap's spatial weight. The typical table gives most taps of a
+    # random window no weight, which leaves the tap lanes quieter than on the image-like stripe.
+    tables = typical_tables(WORKLOAD_LINES)
+    tables.range_table = [255] * model.RANGE_ENTRIES
+    ambient = random_frame(rng, WORKLOAD_LINES)
+    flash = random_frame(rng, WORKLOAD_LINES)
+    return sustained_case("workload_random", ambient, flash, rng, tables)
 
 
 def case_idle(rng):
@@ -651,8 +657,8 @@ def case_tables(rng):
     return case
 
 
-# Each case draws from a generator seeded by its place in this list. The random workload holds
-# the first place and seed, so it repeats the former workload stripe; new cases go at the end.
+# Each case draws from a generator seeded by its place in this list, so new cases go at the end.
+# The random workload keeps the first place and the pixels of the former workload stripe.
 CASES = [case_workload_random, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
          case_resets, case_reset_min, case_ahb, case_tables, case_workload]
 
