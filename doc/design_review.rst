@@ -114,3 +114,15 @@ runs/.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
      - the IR run's notes: open
+   * - DR-18
+     - medium
+     - Full-load power came from uncorrelated random pixels, the stimulus reserved for IR drop.
+       A full load that no capture produces moves the 15% idle limit away from the standby
+       budget. Toggle counts later showed that random pixels with the typical range table
+       switch the core less than an image-like pair (609 against 788 million). In this design
+       the plan's stimulus therefore made the idle limit stricter than the budget and left
+       IR drop below its worst case.
+     - Full load from an image-like ambient and flash pair with typical tables. IR drop from
+       random pixels with a flat range table, which switch the core most (949 million).
+     - bench runs ``test=workload`` and ``test=workload_random`` (bit-exact output, 3,023
+       cycles per 1000 pixels each); gate-level power of both runs and sign-off IR: open

@@ -407,6 +407,51 @@ only the clock root, the enable flops, the synchronisers and leakage then consum
 Synthesis adds fine gates on register enables below the root gates as the leaf drivers, so
 no register has more than two gate levels above it.
 
+Power
+-----
+
+Standard-cell power at idle must stay within 15% of standard-cell power at full load, both at
+TT. The limit is set by the phone's standby budget, so full load must be the activity of a real
+capture and not the highest activity that the datapath can reach. Static IR drop is taken at
+the worst case instead. Each figure comes from a gate-level run of the testbench over the window
+that the run prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - testbench run
+     - stimulus
+     - window
+   * - full load
+     - ``test=workload``
+     - one 32-line stripe of an image-like ambient and flash pair with typical tables, inputs
+       always valid and output always ready
+     - ``workload_start_ns`` to ``workload_end_ns``
+   * - idle
+     - ``test=idle``
+     - the clocks alone after a drained stripe, no input valid
+     - ``idle_start_ns`` to ``idle_end_ns``
+   * - static IR drop
+     - ``test=workload_random``
+     - the same stripe and rate with uncorrelated random pixels and a flat range table
+     - ``random_start_ns`` to ``random_end_ns``
+
+The two sustained windows run from the end of output line 1 to the end of line ``H-13``. The
+image-like pair has smooth shading, slanted edges, texture, and shot and read noise, so
+neighbouring pixels are close as in a capture. The flash frame adds a light that falls off
+across the stripe, a cast shadow and specular glints, and sees the scene moved by up to two
+pixels in regions of 96 columns. Shadow, specular and normal pixels therefore all occur and the
+block vectors vary. How far the two stimuli lie apart is listed in Test cases, section Sustained
+workloads.
+
+The random run programs a flat range table (every RANGE entry 255). With the typical table the
+range weight of almost every tap of a random window is zero, and the tap lanes then switch less
+than on the image-like stripe, so random pixels alone are not the worst case of this datapath.
+The toggle counts behind this are in the power stimuli record in runs/. Which run draws more
+cell power is settled by the gate-level figures. If the image-like run draws more, the IR run
+no longer covers the worst case and must be changed.
+
 Resets
 ------
 

@@ -49,4 +49,5 @@ Gate-level runs of ``test=workload`` and ``test=idle`` on the netlist of the sti
 placement parasitics and the TT Liberty. Standard-cell power is 22.7 mW at full load and 0.46 mW
 idle (2.0%, limit 15%). There is no clock tree in this netlist, so the idle figure leaves out the
 tree's own power and is only an estimate. Seen to fail with a missing SPEF and with a bench that
-has no idle run.
+has no idle run. At the time ``test=workload`` streamed random pixels with the typical tables.
+It now streams an image-like pair (power stimuli record), and this check has not been rerun.
