@@ -220,8 +220,8 @@ def capture_pair(rng, height, shifts):
     columns = np.arange(scene_width)[None, :]
 
     # Lighting
-    ambient_light = 420.0 * (0.8 + 0.2 * np.cos((columns - 200) / 300.0)) + 0.0 * rows
-    flash_light = 420.0 * np.exp(-((columns - 300) / 600.0) ** 2) + 0.0 * rows
+    ambient_light = 420.0 * (0.8 + 0.2 * np.cos((columns - 200) / 300.0))
+    flash_light = 420.0 * np.exp(-((columns - 300) / 600.0) ** 2)
     cast_shadow = (columns - 520 - 0.7 * rows >= 0) & (columns - 520 - 0.7 * rows < 40)
     flash_light = np.where(cast_shadow, 0.05 * flash_light, flash_light)
     ambient_signal = reflectance * ambient_light
@@ -294,11 +294,11 @@ WORKLOAD_LINES = 32
 
 def sustained_case(name, ambient, flash, rng, tables):
     case = Case(name)
-    tables = case.table_set(tables)
+    set_index = case.table_set(tables)
     ambient_beats = input_beats(rng, ambient)
     flash_beats = input_beats(rng, flash)
     segment = case.segment(ambient_beats, flash_beats)
-    case.program(tables, True)
+    case.program(set_index, True)
     case.run(segment)
     output_beats = case.stream.stripes[0].beats()
     case.notes.append(f"mean neighbour difference ambient {neighbour_difference(ambient):.1f}, "
