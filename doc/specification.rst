@@ -446,7 +446,7 @@ block vectors vary. How far the two stimuli lie apart is listed in Test cases, s
 workloads.
 
 The random run programs a flat range table (every RANGE entry 255). With the typical table the
-range weight of almost every tap of a random window is zero, and the tap lanes then switch less
+range weight of most taps of a random window is zero, and the tap lanes then switch less
 than on the image-like stripe, so random pixels alone are not the worst case of this datapath.
 The toggle counts behind this are in the power stimuli record in runs/. Which run draws more
 cell power is settled by the gate-level figures. If the image-like run draws more, the IR run

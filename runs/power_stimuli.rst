@@ -51,8 +51,8 @@ of the coverage files, which is not kept in the repository. Figures are millions
      - 949.3
      - 39.8
 
-With the typical range table (``RANGE_SHIFT`` 2, falloff 20) a random window sends almost every
-tap to a zero range weight, so the multipliers and adder trees of the tap lanes are mostly at
+With the typical range table (``RANGE_SHIFT`` 2, falloff 20) a random window sends most taps
+to a zero range weight, so the multipliers and adder trees of the tap lanes are mostly at
 rest. The image-like stripe keeps most weights and switches the tap lanes 72% more, and the
 whole core 29% more, than random pixels did. Random pixels with the typical tables were
 therefore not the worst case, and would have set IR drop low. We gave the random run a flat
