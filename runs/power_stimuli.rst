@@ -70,9 +70,9 @@ Throughput is the same on both, 3,023 cycles per 1000 pixels at nine lanes
 (``signoff run --only design,bench,goals``, all twelve runs pass, ``throughput_ratio`` 1.0077).
 With the twelve runs, coverage passes, and the default mutant draw catches 28 of 30 and 17 of
 20 in control logic, with the same survivors (2, 23, 93, 100 and 108) as in the mutant record.
-The workload run was seen to fail with one output bit changed in its expected beats, and the
-rate check of both sustained runs with the output made ready in random runs (10,454 cycles per
-1000 pixels against the limit of 3,060).
+The workload run was seen to fail with one output bit changed in its expected beats. The rate
+check that both sustained runs share was seen to fail in the random run, with the output made
+ready in random runs (10,454 cycles per 1000 pixels against the limit of 3,060).
 
 Not run
 -------
