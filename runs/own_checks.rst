@@ -49,7 +49,8 @@ Gate-level runs of ``test=workload`` and ``test=idle`` on the netlist of the sti
 placement parasitics and the TT Liberty. Standard-cell power is 22.7 mW at full load and 0.46 mW
 idle (2.0%, limit 15%). There is no clock tree in this netlist, so the idle figure leaves out the
 tree's own power and is only an estimate. Seen to fail with a missing SPEF and with a bench that
-has no idle run.
+has no idle run. At the time ``test=workload`` streamed random pixels with the typical tables.
+It now streams an image-like pair (power stimuli record), and this check has not been rerun.
 
 Scan chains in the placed database (``scripts/check_floorplan.py``)
 --------------------------------------------------------------------
@@ -115,5 +116,5 @@ flop line missing from five chains, one with a repeated chain index, and a missi
 Not covered: a chain may pass through any number of buffers and inverters, so a missing port
 buffer is not reported. Synchronisers are found through the module hierarchy kept in the
 database, and the check fails if none is found. The check has been run only on the globally
-placed database, not after placement repair or the clock tree. ``scan-check-bad`` is not part of
-``make ci``.
+placed database, not after placement repair or the clock tree. ``scan-check-bad`` runs in
+``make ci`` after the floorplan and scan check.
