@@ -55,6 +55,8 @@ def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die in um, fixed at RTL freeze; without it the die is sized from the netlist")
     return parser.parse_args()
 
 
@@ -94,6 +96,14 @@ def main():
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     core_height = snap(die_height - 2 * MARGIN, row_height)
     core_width = snap(ASPECT * (core_height + 2 * MARGIN) - 2 * MARGIN, site_width)
+    sized = (core_width + 2 * MARGIN, core_height + 2 * MARGIN)
+    if args.outline:
+        core_width = args.outline[0] - 2 * MARGIN
+        core_height = args.outline[1] - 2 * MARGIN
+        if abs(snap(core_width, site_width) - core_width) > 1e-6 or abs(snap(core_height, row_height) - core_height) > 1e-6:
+            sys.exit(f"outline {args.outline[0]} x {args.outline[1]} um leaves a core off the site grid")
+        print(f"outline fixed at {args.outline[0]:.3f} x {args.outline[1]:.3f} um; "
+              f"this netlist alone would give {sized[0]:.3f} x {sized[1]:.3f} um")
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
     core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
