@@ -79,7 +79,7 @@ proc delay_chain {net loads count name} {
   }
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $::delay_master "${name}_$index"]
-    set delayed [odb::dbNet_create $block "${name}_$index"]
+    set delayed [odb::dbNet_create $block "${name}_${index}_net"]
     $delayed setSigType CLOCK
     foreach load $loads {
       $load disconnect

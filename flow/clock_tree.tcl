@@ -89,7 +89,7 @@ proc place_at {inst location} {
 proc split_net {net pins master name input output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
   $new_net setSigType CLOCK
   foreach pin $pins {
     $pin disconnect

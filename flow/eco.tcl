@@ -52,6 +52,19 @@ proc eco_slacks {label} {
   return $slacks
 }
 
+# NET NAMES
+# A Verilog module has one name space for nets and instances, and databases from before the
+# clock scripts named their nets apart give a few nets their driver's name. Those are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 # TIMING BEFORE
 eco_extract before
 set before [eco_slacks before]
@@ -70,7 +83,6 @@ if {$clean} {
 # REPAIR
 # Instance masters and places are recorded first, so that the nets of every new, resized or
 # moved cell can be found afterwards.
-set block [ord::get_db_block]
 set state [dict create]
 foreach inst [$block getInsts] {
   dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

@@ -115,7 +115,7 @@ proc best_tap {macro registers target} {
 
 proc new_clock_cell {master name location} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$location
