@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=ahb",
-      "+test=tables"
+      "+test=tables",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

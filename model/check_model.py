@@ -137,6 +137,7 @@ def check_stream():
     ambient, flash = stripe_input(rng, 4)
     del flash[128 + 77]
     stream.segment(ambient, flash)
+    stream.rearm(False)
     ambient, flash = stripe_input(rng, 4)
     stream.segment(ambient, flash)
     expect("lost beat", stream, ["broken", "complete"], 1)
@@ -144,19 +145,42 @@ def check_stream():
         print("stream lost beat: a stripe broken in line 1 of 4 gives no line")
         ok = False
 
-    # The ambient input starts its next stripe early, so its tuser beat is held
+    # The ambient input starts its next stripe early: the rest is discarded until the re-arm
     stream = StreamModel()
     stream.program(tables, True)
     first_ambient, first_flash = stripe_input(rng, 4)
     second_ambient, second_flash = stripe_input(rng, 4)
     stream.segment(first_ambient[:300] + second_ambient, first_flash + second_flash)
-    expect("early tuser", stream, ["broken", "complete"], 1)
+    expect("early tuser", stream, ["broken"], 1)
+    stream.rearm(False)
+    stream.segment(second_ambient, second_flash)
     expected = model.filter_stripe(
         np.array([model.unpack_pixels(b.data) for b in second_ambient]).reshape(4, WIDTH),
         np.array([model.unpack_pixels(b.data) for b in second_flash]).reshape(4, WIDTH), tables)
     if not np.array_equal(stream.stripes[1].lines, expected):
-        print("stream early tuser: the second stripe differs from its own output")
+        print("stream early tuser: the stripe after the re-arm differs from its own output")
         ok = False
+
+    # The ambient tuser beat of the next stripe is lost: no stripe pairs frames of two stripes
+    stream = StreamModel()
+    stream.program(tables, True)
+    stripes = [stripe_input(rng, 4) for _ in range(3)]
+    stream.segment(stripes[0][0] + stripes[1][0][1:] + stripes[2][0], stripes[0][1] + stripes[1][1] + stripes[2][1])
+    expect("lost tuser", stream, ["complete"], 1)
+    if not stream.disarmed:
+        print("stream lost tuser: the input is not disarmed")
+        ok = False
+
+    # After a core reset the next stripe waits for COMMIT
+    stream = StreamModel()
+    stream.program(tables, True)
+    stream.segment(*stripe_input(rng, 4))
+    stream.core_reset(False)
+    stream.rearm(False)
+    stream.segment(*stripe_input(rng, 4))
+    expect("core reset", stream, ["complete"], 0)
+    stream.program(tables, True)
+    expect("core reset", stream, ["complete", "complete"], 0)
 
     # tuser missing at a stripe start loses that stripe alone
     stream = StreamModel()
@@ -165,6 +189,7 @@ def check_stream():
     ambient[0] = Beat(ambient[0].data, 0, 0)
     flash[0] = Beat(flash[0].data, 0, 0)
     stream.segment(ambient, flash)
+    stream.rearm(False)
     stream.segment(*stripe_input(rng, 4))
     expect("missing tuser", stream, ["complete"], 1)
 

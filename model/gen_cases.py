@@ -19,6 +19,7 @@ STEP_RUN = 2
 STEP_CORE_RESET = 3
 STEP_FABRIC_RESET = 4
 STEP_BOTH_RESETS = 5
+STEP_REARM = 6
 
 KIND_CODE = {"complete": 0, "broken": 1, "abandoned": 2}
 
@@ -46,7 +47,7 @@ class Case:
         flags = 0
         if self.stream.frame_errors > errors_before:
             flags |= 1
-        if self.stream.draining:
+        if self.stream.disarmed:
             flags |= 2
         self.steps.append((code, argument, len(stripes), flags))
 
@@ -66,6 +67,10 @@ class Case:
     def fabric_reset(self):
         self.stream.fabric_reset()
         self._step(STEP_FABRIC_RESET, 0, self.stream.frame_errors)
+
+    def rearm(self, commit):
+        self.stream.rearm(commit)
+        self._step(STEP_REARM, int(commit), self.stream.frame_errors)
 
     def both_resets(self):
         self.stream.core_reset(False)
@@ -304,6 +309,7 @@ def case_framing(rng):
         return input_beats(rng, ambient), input_beats(rng, flash)
 
     good = [case.segment(*beats(4)) for _ in range(6)]
+    good_beats = beats(4)
 
     # Flash drops tlast on beat 127 of line 1
     ambient, flash = beats(4)
@@ -344,21 +350,43 @@ def case_framing(rng):
     del flash[128 + 77]
     lost_beat = case.segment(ambient, flash)
 
+    # The next stripe's ambient tuser beat is lost, so the inputs would meet again a stripe apart
+    first_ambient, first_flash = beats(4)
+    second_ambient, second_flash = beats(4)
+    third_ambient, third_flash = beats(4)
+    tuser_lost = case.segment(first_ambient + second_ambient[1:] + third_ambient,
+                              first_flash + second_flash + third_flash)
+
+    # Ambient loses the last beat of a stripe, and its next tuser beat meets flash beat 127
+    first_ambient, first_flash = beats(4)
+    second_ambient, second_flash = beats(4)
+    last_lost = case.segment(first_ambient[:-1] + second_ambient + good_beats[0],
+                             first_flash + second_flash + good_beats[1])
+
+    def run(segment):
+        case.run(segment)
+        if case.stream.disarmed:
+            case.rearm(False)
+
     case.program(short, True)
-    case.run(good[0])
-    case.run(tlast_disagree)
-    case.run(good[1])
-    case.run(tuser_disagree)
-    case.run(tuser_misplaced)
-    case.run(tuser_missing)
-    case.run(good[2])
-    case.run(tlast_missing)
-    case.run(good[3])
+    run(good[0])
+    run(tlast_disagree)
+    run(good[1])
+    run(tuser_disagree)
+    run(tuser_misplaced)
+    run(tuser_missing)
+    run(good[2])
+    run(tlast_missing)
+    run(good[3])
     case.program(tall, True)
-    case.run(tlast_wrong)
+    run(tlast_wrong)
     case.program(short, True)
-    case.run(lost_beat)
-    case.run(good[4])
+    run(lost_beat)
+    run(good[4])
+    run(tuser_lost)
+    run(good[5])
+    run(last_lost)
+    run(good[5])
     return case
 
 
@@ -386,6 +414,7 @@ def case_resets(rng):
 
     case.program(short, True)
     case.run(missing)
+    case.rearm(False)
     case.run(first)
     case.program(tall, True)
     case.run(tall_segments[0])
@@ -394,6 +423,7 @@ def case_resets(rng):
     case.run(tall_segments[2])
     case.program(after, False)
     case.core_reset(True)
+    case.rearm(True)
     case.run(last)
 
     # In test mode, where core_rst_n reaches the core without the synchroniser: a stripe, a
@@ -401,6 +431,7 @@ def case_resets(rng):
     case.run(last)
     case.run(last)
     case.core_reset(True)
+    case.rearm(True)
     case.run(last)
     return case
 
@@ -423,16 +454,19 @@ def case_reset_min(rng):
     case.program(first, True)
     case.run(one)
     case.core_reset(False)
+    case.rearm(True)
     case.run(two)
     case.fabric_reset()
     case.run(one)
     case.both_resets()
     case.program(second, False)
+    case.rearm(True)
     case.run(two)
     for point in range(SWEEP_POINTS):
         case.program(first if point % 2 else second, True)
         case.run(one if point % 2 else two)
         case.core_reset(True)
+        case.rearm(True)
         case.run(one if point % 2 else two)
     return case
 
@@ -452,6 +486,51 @@ def case_ahb(rng):
     case.program(second, True)
     case.run(segments[1])
     case.run(segments[2])
+    return case
+
+
+RESET_RACE_POINTS = 24
+
+
+def case_recovery(rng):
+    case = Case("recovery")
+    tall = case.table_set(typical_tables(24, range_shift=2))
+    first = case.table_set(typical_tables(3, range_shift=1, shadow_thr=40, specular_thr=990, sigma=1.2))
+    second = case.table_set(typical_tables(3, range_shift=3, shadow_thr=120, specular_thr=900, sigma=2.2,
+                                           falloff=8.0))
+    single = case.table_set(typical_tables(1, range_shift=2, shadow_thr=80, specular_thr=950))
+
+    def segment(lines, dx, dy):
+        ambient = textured_frame(rng, lines)
+        return stripe_segment(case, rng, ambient, flash_of(rng, ambient, dx, dy, 1.3, 25))
+
+    tall_segment = segment(24, 1, 1)
+    short_segments = [segment(3, -1, 0), segment(3, 2, -1)]
+    single_segment = segment(1, 0, 1)
+
+    # ENABLE cleared early in a stripe, then the next stripe held until ENABLE is set again
+    case.program(tall, True)
+    case.run(tall_segment)
+    case.run(tall_segment)
+
+    # hresetn alone in the middle of a stripe, with ENABLE left at its reset value
+    case.run(tall_segment)
+    case.fabric_reset()
+
+    # A core reset while the tables are half rewritten: the next stripe waits for COMMIT
+    case.program(first, True)
+    case.run(short_segments[0])
+    case.core_reset(False)
+    case.rearm(False)
+    case.run(short_segments[1])
+    case.program(second, True)
+
+    # hresetn alone in each hclk cycle from a stripe's offer to past its copy
+    case.program(single, True)
+    for point in range(RESET_RACE_POINTS):
+        case.run(single_segment)
+        case.fabric_reset()
+        case.program(single, True)
     return case
 
 
@@ -524,7 +603,7 @@ def case_tables(rng):
 
 
 CASES = [case_workload, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
-         case_resets, case_reset_min, case_ahb, case_tables]
+         case_resets, case_reset_min, case_ahb, case_tables, case_recovery]
 
 
 def main():

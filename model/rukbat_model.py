@@ -199,10 +199,10 @@ class StreamModel:
         self.registers = Tables()
         self.working = Tables()
         self.commit = False
-        self.first_after_reset = True
+        self.copy_valid = False
         self.ambient_queue = []
         self.flash_queue = []
-        self.draining = False
+        self.disarmed = False
         self.current = None
         self.stripes = []
         self.frame_errors = 0
@@ -213,13 +213,15 @@ class StreamModel:
         self.registers = tables.copy()
         if commit:
             self.commit = True
+        self._run()
 
     def fabric_reset(self):
         self.registers = Tables()
         self.commit = False
 
     def core_reset(self, abandon):
-        """A core reset drops the stripe in progress and the rest of the current segment."""
+        """A core reset drops the stripe in progress and the rest of the current segment, and
+        leaves the input disarmed with the working copy at its reset values."""
         if abandon:
             if self.current is not None:
                 self._close_current("abandoned")
@@ -230,9 +232,19 @@ class StreamModel:
         self.current = None
         self.ambient_queue = []
         self.flash_queue = []
-        self.draining = False
+        self.disarmed = True
         self.working = Tables()
-        self.first_after_reset = True
+        self.copy_valid = False
+
+    def rearm(self, commit):
+        """Driver recovery with both streams stopped: ENABLE cleared, the input re-armed, then
+        COMMIT if asked for and ENABLE set."""
+        assert self.current is None, "re-arm during a stripe"
+        self.ambient_queue = []
+        self.flash_queue = []
+        self.disarmed = False
+        if commit:
+            self.commit = True
 
     # Stream side
 
@@ -243,30 +255,24 @@ class StreamModel:
 
     def _run(self):
         while True:
-            if self.draining:
-                while self.ambient_queue and not self.ambient_queue[0].user:
-                    self.ambient_queue.pop(0)
-                while self.flash_queue and not self.flash_queue[0].user:
-                    self.flash_queue.pop(0)
-                if self.ambient_queue and self.flash_queue:
-                    self.draining = False
-                else:
-                    return
+            if self.disarmed:
+                self.ambient_queue = []
+                self.flash_queue = []
+                return
             if not self.ambient_queue or not self.flash_queue:
                 return
             ambient, flash = self.ambient_queue[0], self.flash_queue[0]
             if self.current is None:
                 good = ambient.user and flash.user and not ambient.last and not flash.last
-                if not good:
-                    assert not (ambient.user and flash.user), \
-                        "a start pair with tuser on both that fails would be retried forever"
+                if good and not (self.commit or self.copy_valid):
+                    return
             else:
                 row, beat = self.current["position"]
                 expected_last = int(beat == BEATS_PER_LINE - 1)
                 good = (not ambient.user and not flash.user
                         and ambient.last == expected_last and flash.last == expected_last)
             if not good:
-                self._error(ambient, flash)
+                self._error()
                 continue
             if self.current is None:
                 self._start()
@@ -275,10 +281,10 @@ class StreamModel:
             self._write(ambient, flash)
 
     def _start(self):
-        if self.commit or self.first_after_reset:
+        if self.commit:
             self.working = taken_copy(self.working, self.registers)
             self.commit = False
-            self.first_after_reset = False
+            self.copy_valid = True
         height = self.working.stripe_lines
         self.current = {
             "tables": self.working.copy(),
@@ -300,15 +306,11 @@ class StreamModel:
         if row == current["height"]:
             self._close_current("complete")
 
-    def _error(self, ambient, flash):
+    def _error(self):
         self.frame_errors += 1
         if self.current is not None:
             self._close_current("broken")
-        if not ambient.user:
-            self.ambient_queue.pop(0)
-        if not flash.user:
-            self.flash_queue.pop(0)
-        self.draining = True
+        self.disarmed = True
 
     def _close_current(self, kind):
         current = self.current

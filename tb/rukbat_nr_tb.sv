@@ -15,6 +15,7 @@ module rukbat_nr_tb;
   localparam logic [31:0] STATUS_STRIPE_ACTIVE = 32'h2;
   localparam logic [31:0] STATUS_COPY_PENDING  = 32'h4;
   localparam logic [31:0] STATUS_FRAME_ERROR   = 32'h8;
+  localparam logic [31:0] STATUS_DISARMED      = 32'h10;
   localparam logic [31:0] IRQ_STRIPE_DONE      = 32'h1;
   localparam logic [31:0] IRQ_FRAME_ERROR      = 32'h2;
 
@@ -26,6 +27,7 @@ module rukbat_nr_tb;
   localparam int STEP_CORE_RESET   = 3;
   localparam int STEP_FABRIC_RESET = 4;
   localparam int STEP_BOTH_RESETS  = 5;
+  localparam int STEP_REARM        = 6;
 
   localparam int KIND_COMPLETE  = 0;
   localparam int KIND_BROKEN    = 1;
@@ -916,6 +918,19 @@ module rukbat_nr_tb;
     return int'((cycles * 1000 + lines * 384) / (lines * 768));
   endfunction
 
+  // Driver recovery after a framing error or a core reset, with both streams stopped: ENABLE
+  // cleared, STATUS.DISARMED awaited, then ENABLE set again, with COMMIT if the step asks for it
+  task automatic rearm();
+    bit commit;
+    commit = step_argument(step_index) != 0;
+    expect_step(STEP_REARM, int'(commit));
+    wait_sources(stripe_budget(16));
+    ctrl_enable = 1;
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    poll_register(ADDRESS_STATUS, STATUS_DISARMED, 0, 4000, "input re-armed after ENABLE was cleared");
+    ahb_write(ADDRESS_CTRL, {30'd0, commit, 1'b1});
+  endtask
+
   // CORE RESET
   // Asserts core_rst_n for length_ns and drops whatever the inputs were sending.
   task automatic core_reset_pulse(real length_ns);
@@ -1145,6 +1160,10 @@ module rukbat_nr_tb;
         program_set(step_argument(step_index) & 32'hFFFF, 1);
         continue;
       end
+      if (step_code(step_index) == STEP_REARM) begin
+        rearm();
+        continue;
+      end
       flags = step_flags(step_index);
       complete = 0;
       for (int stripe = stripes_before; stripe < step_stripes(step_index); stripe++) begin
@@ -1195,6 +1214,7 @@ module rukbat_nr_tb;
     wait_sources(stripe_budget(2));
     poll_register(ADDRESS_IRQ_STATUS, 32'h3, IRQ_FRAME_ERROR, 2000, "framing error before the resets");
     clear_irq_status();
+    rearm();
     run_segment(0);
     wait_stripes(1, stripe_budget(stripe_height(0)));
     stripe_done_event("first stripe done");
@@ -1263,8 +1283,9 @@ module rukbat_nr_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     source_abort = 0;
-    run_segment(4);
     poll_register(ADDRESS_STATUS, STATUS_CORE_RESET, 0, 200, "STATUS.CORE_RESET after the core reset");
+    rearm();
+    run_segment(4);
     wait_stripes(5, stripe_budget(stripe_height(4)));
     irq_forbidden = 0;
     poll_register(ADDRESS_IRQ_STATUS, 32'h3, IRQ_STRIPE_DONE, 2000, "stripe done after the core reset");
@@ -1286,6 +1307,7 @@ module rukbat_nr_tb;
     core_reset_pulse(10.0);
     expect_step(STEP_CORE_RESET, 1);
     monitor_close(6);
+    rearm();
     run_segment(4);
     wait_stripes(8, stripe_budget(stripe_height(7)));
     irq_forbidden = 0;
@@ -1340,6 +1362,7 @@ module rukbat_nr_tb;
     if ((xfer_rdata[11] & STATUS_CORE_RESET) != 0) begin
       fail("STATUS.CORE_RESET still 1 well after the core reset");
     end
+    rearm();
     run_segment(1);
     wait_stripes(2, stripe_budget(1));
 
@@ -1376,7 +1399,7 @@ module rukbat_nr_tb;
     source_abort = 0;
     expect_step(STEP_BOTH_RESETS, 0);
     program_set(1, 0);
-    ahb_write(ADDRESS_CTRL, 32'h1);
+    rearm();
     run_segment(1);
     wait_stripes(4, stripe_budget(1));
 
@@ -1394,6 +1417,7 @@ module rukbat_nr_tb;
       expect_step(STEP_CORE_RESET, 1);
       monitor_close(stripe);
       stripe++;
+      rearm();
       run_segment(segment);
       wait_stripes(stripe + 1, stripe_budget(1));
       stripe++;
@@ -1662,6 +1686,101 @@ module rukbat_nr_tb;
     finish_case();
   endtask
 
+  // A stripe that ENABLE or hresetn alone meets in mid-flight, a core reset during a table rewrite,
+  // and hresetn alone in each hclk cycle from a stripe's offer to past its copy
+  task automatic test_recovery();
+    int count_before;
+    int stripe;
+    int points;
+    logic [31:0] status;
+    load_case("recovery");
+    set_watchdog(3);
+
+    // ENABLE cleared at the first output line of a 24-line stripe, which still runs to its end
+    program_set(0, 1);
+    run_segment(0);
+    wait_beats(0, 128, stripe_budget(stripe_height(0)));
+    ctrl_enable = 0;
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    wait_stripes(1, stripe_budget(stripe_height(0)));
+    stripe_done_event("stripe done after ENABLE was cleared in it");
+
+    // The next stripe waits for ENABLE
+    count_before = monitor_total;
+    run_segment(0);
+    repeat (6000) @(negedge core_clk);
+    if (monitor_total != count_before) begin
+      fail("a stripe started with CTRL.ENABLE 0");
+    end
+    ctrl_enable = 1;
+    ahb_write(ADDRESS_CTRL, 32'h1);
+    wait_stripes(2, stripe_budget(stripe_height(1)));
+    stripe_done_event("stripe done after ENABLE was set again");
+
+    // hresetn alone at output line 2, and nothing written after it: ENABLE stays 0
+    run_segment(0);
+    wait_beats(2, 256, stripe_budget(stripe_height(2)));
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    expect_step(STEP_FABRIC_RESET, 0);
+    wait_stripes(3, stripe_budget(stripe_height(2)));
+    stripe_done_event("stripe done after hresetn alone in it");
+    ahb_expect(ADDRESS_CTRL, 32'h0, "CTRL after hresetn");
+
+    // Half of a new table set written without COMMIT, then a core reset: the stripe after the
+    // re-arm waits until the whole set is written and committed
+    ctrl_enable = 1;
+    program_set(1, 1);
+    run_segment(1);
+    wait_stripes(4, stripe_budget(stripe_height(3)));
+    stripe_done_event("stripe before the core reset");
+    ahb_clear();
+    for (int word = 0; word < TABLE_WORDS / 2; word++) begin
+      ahb_add(1, table_address(word), set_word(2, word));
+    end
+    ahb_go();
+    @(negedge core_clk);
+    #(0.1);
+    core_reset_pulse(10.0);
+    expect_step(STEP_CORE_RESET, 0);
+    rearm();
+    count_before = monitor_total;
+    run_segment(2);
+    repeat (6000) @(negedge core_clk);
+    if (monitor_total != count_before) begin
+      fail("a stripe started after a core reset without COMMIT");
+    end
+    ahb_read(ADDRESS_STATUS, status);
+    if ((status & STATUS_STRIPE_ACTIVE) != 0) begin
+      fail("STATUS.STRIPE_ACTIVE after a core reset without COMMIT");
+    end
+    program_set(2, 1);
+    wait_stripes(5, stripe_budget(stripe_height(4)));
+    stripe_done_event("stripe on the set committed after the core reset");
+    ahb_expect(ADDRESS_CTRL, 32'h1, "COMMIT cleared by the copy after the core reset");
+
+    // hresetn alone, two cycles long, started in each hclk cycle after a stripe is offered
+    program_set(3, 1);
+    stripe = 5;
+    points = 0;
+    while (step_index < step_count) begin
+      run_segment(3);
+      repeat (points) @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (2) @(negedge hclk);
+      expect_step(STEP_FABRIC_RESET, 0);
+      ahb_release_reset = 1;
+      program_set(3, 1);
+      stripe++;
+      wait_stripes(stripe, stripe_budget(1));
+      points++;
+    end
+    $display("hresetn swept over %0d hclk cycles from the stripe offer", points);
+    finish_case();
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1685,6 +1804,7 @@ module rukbat_nr_tb;
       "reset_min":    test_reset_min();
       "ahb":          test_ahb();
       "tables":       test_tables();
+      "recovery":     test_recovery();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
