@@ -23,6 +23,7 @@ module ahb_regs #(
   input  logic            core_reset_state,       // core_clk flops, synchronised here
   input  logic            stripe_active,
   input  logic            frame_error_active,
+  input  logic            disarmed,
   input  logic            stripe_done_toggle,
   input  logic            frame_error_toggle,
   input  logic            copy_req,
@@ -52,6 +53,9 @@ module ahb_regs #(
   logic        core_reset_seen;
   logic        stripe_active_seen;
   logic        frame_error_seen;
+  logic        disarmed_seen;
+  logic        copy_req_synced;
+  logic        copy_req_delayed;
   logic        copy_req_seen;
   logic [1:0]  settle_count;
   logic        suppress;
@@ -120,11 +124,24 @@ module ahb_regs #(
     .data_out (frame_error_seen)
   );
 
+  sync_2ff u_sync_disarmed (
+    .clk      (hclk),
+    .data_in  (disarmed),
+    .data_out (disarmed_seen)
+  );
+
   sync_2ff u_sync_copy_req (
     .clk      (hclk),
     .data_in  (copy_req),
-    .data_out (copy_req_seen)
+    .data_out (copy_req_synced)
   );
+
+  // The request takes two flops more than the core reset state beside it, so a core reset that
+  // drops the request is seen before the fall and never clears COMMIT.
+  always_ff @(posedge hclk) begin
+    copy_req_delayed <= copy_req_synced;
+    copy_req_seen <= copy_req_delayed;
+  end
 
   always_ff @(posedge hclk) begin
     fabric_reset_state <= !hresetn;
@@ -157,7 +174,9 @@ module ahb_regs #(
 
   // COPY HANDSHAKE
   // After its own reset the fabric end waits until it has seen the request low, because a
-  // request still high then may be one that the core is about to withdraw.
+  // request still high then may be one that the core is about to withdraw. The core requests
+  // only on COMMIT, so a request that meets COMMIT low was raised before a fabric reset and
+  // is still crossing. It is ignored.
   always_comb begin
     copy_state_next = copy_state;
     if (core_reset_seen) begin
@@ -165,7 +184,7 @@ module ahb_regs #(
     end else begin
       case (copy_state)
         COPY_IDLE: begin
-          if (request_armed & copy_req_seen) begin
+          if (request_armed & copy_req_seen & commit_pending) begin
             copy_state_next = COPY_LOCK;
           end
         end
@@ -185,7 +204,7 @@ module ahb_regs #(
   end
 
   assign copy_open = copy_state != COPY_IDLE;
-  assign commit_clear = (copy_state == COPY_ACK) & !copy_req_seen;
+  assign commit_clear = (copy_state == COPY_ACK) & !copy_req_seen & !core_reset_seen;
 
   // The acknowledge rises two cycles after the last write that the copy can take, so the
   // table data has been still for two hclk cycles before the core sees it.
@@ -325,7 +344,8 @@ module ahb_regs #(
           case (read_offset)
             6'd0: hrdata = ID_VALUE;
             6'd1: hrdata = {30'd0, commit_pending, ctrl_enable};
-            6'd2: hrdata = {28'd0, frame_error_seen, commit_pending | copy_open, stripe_active_seen, core_reset_seen};
+            6'd2: hrdata = {27'd0, disarmed_seen, frame_error_seen, commit_pending | copy_open, stripe_active_seen,
+                            core_reset_seen};
             6'd3: hrdata = {30'd0, irq_status};
             6'd4: hrdata = {30'd0, irq_enable};
             6'd5: hrdata = {20'd0, stripe_lines};

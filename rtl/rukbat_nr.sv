@@ -78,6 +78,7 @@ module rukbat_nr #(
   logic              stripe_abort;
   logic              stripe_active;
   logic              frame_error_active;
+  logic              disarmed;
   logic              frame_error_event;
   logic              enable;
   logic [11:0]       stripe_lines;
@@ -116,6 +117,7 @@ module rukbat_nr #(
     .stripe_abort       (stripe_abort),
     .stripe_active      (stripe_active),
     .frame_error_active (frame_error_active),
+    .disarmed           (disarmed),
     .frame_error_event  (frame_error_event)
   );
 
@@ -399,6 +401,7 @@ module rukbat_nr #(
     .core_reset_state          (core_reset_state),
     .stripe_active             (stripe_active),
     .frame_error_active        (frame_error_active),
+    .disarmed                  (disarmed),
     .stripe_done_toggle        (stripe_done_toggle),
     .frame_error_toggle        (frame_error_toggle),
     .copy_req                  (copy_req),
@@ -416,5 +419,43 @@ module rukbat_nr #(
 
   // SCAN
   assign scan_out = 8'd0;
+
+`ifndef SYNTHESIS
+  // COMMITTED SET CHECK
+  // Every load of the working copy must take the set that software committed. The set is
+  // recorded on hclk while COMMIT is 1. A load that a fabric reset overtakes is abandoned by
+  // the core, so it is not checked.
+  localparam int SET_BITS = 12 + 4 + 10 + 10 + 25 * 8 + 64 * 8;
+
+  logic [SET_BITS-1:0] fabric_set;
+  logic [SET_BITS-1:0] committed_set;
+  logic                committed;
+  logic                reset_since_commit;
+
+  assign fabric_set = {fabric_stripe_lines, fabric_range_shift, fabric_shadow_threshold, fabric_specular_threshold,
+                       fabric_spatial_table, fabric_range_table};
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_since_commit <= committed;
+    end else if (commit_pending) begin
+      committed_set <= fabric_set;
+      committed <= 1'b1;
+      reset_since_commit <= 1'b0;
+    end
+  end
+
+  initial begin
+    committed = 1'b0;
+    reset_since_commit = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (u_table_copy.load && !reset_since_commit) begin
+      assert (committed && fabric_set == committed_set)
+        else $error("working copy loaded from a set that was not committed");
+    end
+  end
+`endif
 
 endmodule

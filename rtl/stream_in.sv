@@ -35,6 +35,7 @@ module stream_in (
   output logic        stripe_abort,
   output logic        stripe_active,
   output logic        frame_error_active,
+  output logic        disarmed,
   output logic        frame_error_event
 );
 
@@ -42,8 +43,7 @@ module stream_in (
     STATE_IDLE,     // waiting for a stripe start
     STATE_TAKE,     // taking the stripe's lines
     STATE_FLUSH,    // all lines taken, output still owed
-    STATE_DRAIN,    // discarding up to the next tuser beat on each input
-    STATE_SETTLE    // both inputs at tuser, aborted stripe still leaving the output
+    STATE_DISARMED  // discarding every beat until ENABLE is seen low with both inputs empty
   } state_t;
 
   state_t      state;
@@ -70,8 +70,9 @@ module stream_in (
   logic        expect_last;
   logic        position_error;
   logic        frame_error;
-  logic        discard_both;
-  logic        both_at_user;
+  logic        framed;
+  logic        inputs_empty;
+  logic        rearm;
   logic        output_ended;
   logic        start_ready;
   logic        accept;
@@ -161,10 +162,11 @@ module stream_in (
     end
   end
 
-  // A failing start pair in which both beats carry tuser failed on tlast and would fail
-  // again, so both beats are dropped rather than held.
-  assign discard_both = (state == STATE_IDLE) & amb_user & flash_user;
-  assign both_at_user = amb_valid & amb_user & flash_valid & flash_user;
+  // After a framing error or a core reset the inputs are discarded until software has stopped
+  // both streams and cleared ENABLE. A drain that stopped at the next tuser beats could pair
+  // frames of two different stripes for good.
+  assign inputs_empty = !amb_valid & !flash_valid & !amb_tvalid & !flash_tvalid;
+  assign rearm = !enable & inputs_empty & output_ended;
 
   // JOIN AND POPS
   assign pair_valid = (state == STATE_TAKE) & pair_present & !position_error;
@@ -174,12 +176,9 @@ module stream_in (
   always_comb begin
     amb_pop = 1'b0;
     flash_pop = 1'b0;
-    if (frame_error) begin
-      amb_pop = !amb_user | discard_both;
-      flash_pop = !flash_user | discard_both;
-    end else if (state == STATE_DRAIN) begin
-      amb_pop = amb_valid & !amb_user;
-      flash_pop = flash_valid & !flash_user;
+    if (state == STATE_DISARMED) begin
+      amb_pop = amb_valid;
+      flash_pop = flash_valid;
     end else if (pair_taken) begin
       amb_pop = 1'b1;
       flash_pop = 1'b1;
@@ -220,14 +219,14 @@ module stream_in (
     case (state)
       STATE_IDLE: begin
         if (frame_error) begin
-          state_next = STATE_DRAIN;
+          state_next = STATE_DISARMED;
         end else if (accept) begin
           state_next = STATE_TAKE;
         end
       end
       STATE_TAKE: begin
         if (frame_error) begin
-          state_next = STATE_DRAIN;
+          state_next = STATE_DISARMED;
         end else if (pair_taken & expect_last & last_line) begin
           state_next = STATE_FLUSH;
         end
@@ -237,13 +236,8 @@ module stream_in (
           state_next = STATE_IDLE;
         end
       end
-      STATE_DRAIN: begin
-        if (both_at_user) begin
-          state_next = STATE_SETTLE;
-        end
-      end
-      STATE_SETTLE: begin
-        if (output_ended) begin
+      STATE_DISARMED: begin
+        if (rearm) begin
           state_next = STATE_IDLE;
         end
       end
@@ -255,16 +249,20 @@ module stream_in (
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      state <= STATE_IDLE;
+      state <= STATE_DISARMED;
+      framed <= 1'b0;
       stripe_active <= 1'b0;
       frame_error_active <= 1'b0;
+      disarmed <= 1'b1;
       stripe_start <= 1'b0;
       stripe_abort <= 1'b0;
       frame_error_event <= 1'b0;
     end else begin
       state <= state_next;
+      framed <= (state_next == STATE_DISARMED) & (framed | frame_error);
       stripe_active <= (state_next == STATE_TAKE) | (state_next == STATE_FLUSH);
-      frame_error_active <= state_next == STATE_DRAIN;
+      frame_error_active <= (state_next == STATE_DISARMED) & (framed | frame_error);
+      disarmed <= state_next == STATE_DISARMED;
       stripe_start <= (state == STATE_IDLE) & !frame_error & accept;
       stripe_abort <= (state == STATE_TAKE) & frame_error;
       frame_error_event <= frame_error;

@@ -39,12 +39,12 @@ module table_copy (
     STATE_START,      // waiting for the acknowledge low and the fabric out of reset
     STATE_REQUEST,
     STATE_RELEASE,
-    STATE_SETTLE,     // the fabric reset state may arrive a cycle after the acknowledge
-    STATE_CHECK,
     STATE_READY
   } state_t;
 
   logic   fabric_reset_seen;
+  logic   copy_ack_synced;
+  logic   copy_ack_delayed;
   logic   copy_ack_seen;
   logic   commit_seen;
   logic   root_enable;
@@ -52,7 +52,7 @@ module table_copy (
 
   state_t state;
   state_t state_next;
-  logic   first_copy;
+  logic   copy_valid;
   logic   load;
 
   // CROSSINGS
@@ -65,8 +65,16 @@ module table_copy (
   sync_2ff u_sync_copy_ack (
     .clk      (clk),
     .data_in  (copy_ack),
-    .data_out (copy_ack_seen)
+    .data_out (copy_ack_synced)
   );
+
+  // The acknowledge takes two flops more than the fabric reset state beside it, so a fabric
+  // reset that drops the acknowledge is always seen first. The skew bound between the two is
+  // in the constraints.
+  always_ff @(posedge clk) begin
+    copy_ack_delayed <= copy_ack_synced;
+    copy_ack_seen <= copy_ack_delayed;
+  end
 
   sync_2ff u_sync_enable (
     .clk      (clk),
@@ -108,45 +116,40 @@ module table_copy (
   );
 
   // COPY HANDSHAKE
-  // Once started, a copy runs until one has completed with the fabric out of reset, even if
-  // the stripe start is withdrawn. A request waits for the acknowledge to be low, because one
-  // raised before a core reset can still be high when the reset ends.
+  // A stripe start copies when COMMIT is seen, and otherwise goes ahead only on a working copy
+  // that an earlier copy loaded. A request waits for the acknowledge to be low, because one
+  // raised before a core reset can still be high when the reset ends. A fabric reset abandons
+  // the copy, and if it came after the load the working copy is no longer trusted.
   always_comb begin
     state_next = state;
     case (state)
       STATE_IDLE: begin
-        if (copy_request & (first_copy | commit_seen)) begin
+        if (copy_request & commit_seen) begin
           state_next = STATE_START;
-        end else if (copy_request) begin
+        end else if (copy_request & copy_valid) begin
           state_next = STATE_READY;
         end
       end
       STATE_START: begin
-        if (!copy_ack_seen & !fabric_reset_seen) begin
+        if (!commit_seen) begin
+          state_next = STATE_IDLE;
+        end else if (!copy_ack_seen & !fabric_reset_seen) begin
           state_next = STATE_REQUEST;
         end
       end
       STATE_REQUEST: begin
         if (fabric_reset_seen) begin
-          state_next = STATE_START;
+          state_next = STATE_IDLE;
         end else if (copy_ack_seen) begin
           state_next = STATE_RELEASE;
         end
       end
       STATE_RELEASE: begin
-        if (!copy_ack_seen) begin
-          state_next = STATE_SETTLE;
-        end
-      end
-      STATE_SETTLE: begin
-        state_next = STATE_CHECK;
-      end
-      STATE_CHECK: begin
         if (fabric_reset_seen) begin
-          state_next = STATE_START;
-        end else if (copy_request) begin
+          state_next = STATE_IDLE;
+        end else if (!copy_ack_seen & copy_request) begin
           state_next = STATE_READY;
-        end else begin
+        end else if (!copy_ack_seen) begin
           state_next = STATE_IDLE;
         end
       end
@@ -168,13 +171,13 @@ module table_copy (
       state <= STATE_IDLE;
       copy_req <= 1'b0;
       tables_ready <= 1'b0;
-      first_copy <= 1'b1;
+      copy_valid <= 1'b0;
     end else begin
       state <= state_next;
       copy_req <= state_next == STATE_REQUEST;
       tables_ready <= state_next == STATE_READY;
-      if (state == STATE_CHECK) begin
-        first_copy <= 1'b0;
+      if (state == STATE_RELEASE) begin
+        copy_valid <= !fabric_reset_seen;
       end
     end
   end

@@ -8,6 +8,7 @@ module toggle_receiver (
 
   logic toggle_seen;
   logic toggle_delayed;
+  logic toggle_late;
   logic reference;
 
   sync_2ff u_sync (
@@ -16,14 +17,15 @@ module toggle_receiver (
     .data_out (toggle_seen)
   );
 
-  // The extra stage lets the sender's reset state, crossing beside the toggle, arrive first.
-  // A reset of the sender clears the toggle on the edge that raises its reset state, and the
-  // two synchronisers may resolve a cycle apart.
+  // Two extra stages let the sender's reset state, crossing beside the toggle, arrive first. A
+  // reset of the sender clears the toggle on the edge that raises its reset state, and the two
+  // can reach their synchronisers up to a cycle apart and resolve a cycle apart again.
   always_ff @(posedge clk) begin
     toggle_delayed <= toggle_seen;
-    reference <= toggle_delayed;
+    toggle_late <= toggle_delayed;
+    reference <= toggle_late;
   end
 
-  assign event_pulse = (toggle_delayed != reference) & !suppress;
+  assign event_pulse = (toggle_late != reference) & !suppress;
 
 endmodule
