@@ -57,7 +57,7 @@ clean-flow:
 
 # FUNCTION CHECKS
 # Lock, design, testbench, coverage and mutants on the RTL.
-ci-function: xcheck
+ci-function: xcheck sync-skew
 	signoff run signoff/rukbat_nr.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out build/signoff/ci-function
 
@@ -86,15 +86,19 @@ runs/placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 		-rd lefs=$(PICTURE_LEFS) -rd out=$@
 
 # OWN CHECKS
-# What sign-off does not measure: control outputs known after reset (Icarus, four-state), the scan
-# chains shifted through the netlist, the SLVT and hold-buffer shares, and idle against full-load
-# power. All but xcheck need the final database, which the flow does not build yet.
+# What sign-off does not measure: control outputs known after reset (Icarus, four-state), the reset
+# and copy runs with synchronisers that capture late, the scan chains shifted through the netlist,
+# the SLVT and hold-buffer shares, and idle against full-load power. All but xcheck and sync-skew
+# need the final database, which the flow does not build yet.
 FINAL_ODB := $(RESULTS)/6_final.odb
 
-.PHONY: xcheck scan-shift cell-shares idle-power own-checks
+.PHONY: xcheck sync-skew scan-shift cell-shares idle-power own-checks
 
 xcheck:
 	scripts/xcheck --out build/xcheck
+
+sync-skew:
+	scripts/sync_skew --out build/sync_skew --threads 4
 
 scan-shift: $(FINAL_ODB)
 	scripts/scan_shift --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
@@ -106,4 +110,4 @@ cell-shares: $(FINAL_ODB)
 idle-power: $(FINAL_ODB)
 	scripts/idle_power --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --out build/idle_power --threads 4
 
-own-checks: xcheck scan-shift cell-shares idle-power
+own-checks: xcheck sync-skew scan-shift cell-shares idle-power

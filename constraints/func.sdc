@@ -84,9 +84,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # Every path from hclk to core_clk ends on a two-flop synchroniser or on table data that is held
-# still under the synchronised copy handshake, so it is bounded by one core_clk period.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks hclk] -to [get_clocks core_clk]
-# Every path from core_clk to hclk ends on a two-flop synchroniser and is bounded alike.
+# still under the synchronised copy handshake. The bound also limits the skew between the fabric
+# reset state and the acknowledge that crosses beside it. 700 ps, with up to 80 ps of clock
+# skew at each end, keeps that skew under one core_clk period, so the two resolve at most two
+# cycles apart, which the two extra stages behind the acknowledge cover.
+set_max_delay -ignore_clock_latency 700 -from [get_clocks hclk] -to [get_clocks core_clk]
+# Every path from core_clk to hclk ends on a two-flop synchroniser. 889 ps and the clock skew stay
+# far below the hclk period, so a toggle or request and the core reset state beside it resolve
+# at most one hclk cycle apart.
 set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

@@ -114,3 +114,47 @@ runs/.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
      - the IR run's notes: open
+   * - DR-14
+     - high
+     - Ambient loses the ``tuser`` beat of stripe ``k+1``. Flash is held at its ``tuser`` beat
+       while ambient drains to the ``tuser`` of stripe ``k+2``, so every later stripe pairs
+       ambient ``k+2`` with flash ``k+1`` and all markers agree. Losing ambient's last beat of
+       stripe ``k`` does the same.
+     - A framing error or a core reset disarms the input: both inputs are discarded until the
+       core sees ENABLE low with both inputs empty, and only ENABLE set again starts a stripe.
+       STATUS.DISARMED and a driver sequence were added.
+     - bench runs ``test=framing`` (lost ``tuser`` beat, lost last beat) and
+       ``test=recovery``
+   * - DR-15
+     - high
+     - The first stripe after a core reset copied the tables without COMMIT, so a core reset
+       while software was half way through rewriting them gave a stripe with a set that was
+       never committed.
+     - The stripe start waits for COMMIT unless a copy has completed since the core reset, and
+       COMMIT clears only on the request fall that follows the load, never on one caused by a
+       core reset. A simulation assertion checks every load against the set recorded while
+       COMMIT was 1.
+     - bench run ``test=recovery`` (core reset with half a set written), the assertion in every
+       run
+   * - DR-17
+     - medium
+     - A domain reset clears its acknowledge or toggle on the edge that raises its reset state,
+       and the two cross on separate synchronisers. With the 889 ps crossing bound and clock
+       skew at both ends the arithmetic allows them to resolve three ``core_clk`` cycles apart,
+       one more than the core waited after an acknowledge fell. COMMIT also cleared on a request
+       fall caused by a core reset.
+     - Every received toggle, request and acknowledge takes two flops more than the other
+       domain's reset state, and its event is dropped once that reset is seen. No load in a
+       cycle that sees the fabric reset, and a copy that a fabric reset meets waits for the next
+       COMMIT. The hclk to core_clk bound is 700 ps, keeping the skew under one core_clk period.
+     - bench runs ``test=recovery`` (``hresetn`` in each of 24 ``hclk`` cycles across a copy)
+       and ``test=reset_min``; ``scripts/sync_skew`` runs them and ``test=resets`` with first
+       stages up to two ``core_clk`` or one ``hclk`` edge late
+   * - DR-19
+     - low
+     - The effect of clearing ENABLE, or of ``hresetn`` alone, during a stripe was not stated,
+       so a driver could wait forever for input or for STRIPE_DONE.
+     - ENABLE only permits a stripe to start. A stripe in progress runs to its end with its
+       working copy and sets STRIPE_DONE.
+     - bench run ``test=recovery`` (ENABLE cleared at output line 1, ``hresetn`` alone at line
+       2) and ``test=ahb``

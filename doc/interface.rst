@@ -195,14 +195,16 @@ and ignore writes.
      - RW, W1S
      - 0
      - ENABLE lets stripes start; writing 1 to COMMIT requests a table copy at the next
-       stripe start, and the copy clears it; writing 0 to COMMIT has no effect
+       stripe start, and the copy clears it; writing 0 to COMMIT has no effect. After a core
+       reset no stripe starts before COMMIT
    * - 0x008
      - STATUS
-     - [0] CORE_RESET, [1] STRIPE_ACTIVE, [2] COPY_PENDING, [3] FRAME_ERROR
+     - [0] CORE_RESET, [1] STRIPE_ACTIVE, [2] COPY_PENDING, [3] FRAME_ERROR, [4] DISARMED
      - RO
      - see text
-     - core in reset, stripe in progress, COMMIT set or a copy open, inputs draining after
-       a framing error
+     - core in reset, stripe in progress, COMMIT set or a copy open, input disarmed by a
+       framing error, input disarmed by a framing error or a core reset (inputs discarded
+       until the core sees ENABLE low with both inputs empty)
    * - 0x00C
      - IRQ_STATUS
      - [0] STRIPE_DONE, [1] FRAME_ERROR
@@ -256,8 +258,10 @@ With the reset tables every weight is zero, so ``S_w = 0`` and the block passes 
 through.
 
 The core's working copy resets to the same values as the registers. STATUS.CORE_RESET is 1
-while the fabric side sees the core in reset. STATUS.STRIPE_ACTIVE and FRAME_ERROR are core
-levels seen through synchronisers, so they lag the core by up to three ``hclk`` cycles.
+while the fabric side sees the core in reset. STATUS.STRIPE_ACTIVE, FRAME_ERROR and DISARMED
+are core levels seen through synchronisers, so they lag the core by up to three ``hclk``
+cycles. DISARMED reads 1 from a framing error or a core reset until the input is re-armed. The
+driver sequence that re-arms it is given in the specification (Framing errors).
 
 AHB-Lite transfers
 ------------------
@@ -303,3 +307,11 @@ Where requests meet
        result is the same as with the inputs aligned.
    * - ENABLE cleared during a stripe
      - The stripe runs to its end; the next one waits for ENABLE.
+   * - ``hresetn`` alone during a stripe
+     - The stripe runs to its end with its working copy and sets STRIPE_DONE, with ENABLE
+       back at 0.
+   * - Core reset while COMMIT is 0 and copied registers are being written
+     - Writes are taken. The next stripe waits until COMMIT is set, and copies the set as it
+       stands then.
+   * - ``hresetn`` during a copy
+     - The copy is abandoned, and the stripe start waits for the next COMMIT.

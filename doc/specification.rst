@@ -137,7 +137,8 @@ Stripes
 A stripe starts with a beat pair that carries ``tuser``. The core takes that pair only when
 all of the following hold:
 
-- ``CTRL.ENABLE``, as seen on ``core_clk``, is 1;
+- ``CTRL.ENABLE``, as seen on ``core_clk``, is 1, and the stream input is armed (see Framing
+  errors);
 - the previous stripe has ended, its last output beat has left the output FIFO and no pixel
   is in flight;
 - the working copy of the tables is up to date (see Table copy).
@@ -146,6 +147,11 @@ The stripe then takes ``H`` lines of input. After the last input beat the last `
 output lines are produced with the clamped bottom rows (the flush), and the input takes no
 beat until the flush has ended. When the last output beat of the stripe has been accepted,
 IRQ_STATUS.STRIPE_DONE is set.
+
+ENABLE only permits a stripe to start. A stripe in progress always runs to its end with its
+working copy, whether ENABLE is cleared during it or ``hresetn`` alone is asserted, and it sets
+STRIPE_DONE when it ends. A driver that stops the streams must therefore wait for STRIPE_DONE
+of the stripe in progress first.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -159,14 +165,27 @@ is a framing error when:
 
 The failing pair is not written. STATUS.FRAME_ERROR and IRQ_STATUS.FRAME_ERROR are set. The
 output ends at the next output line boundary: a line that has started is completed, and no
-further line of that stripe is produced. STRIPE_DONE is not set for it. Each input is then
-drained on its own ``tready``, discarding beats up to its own next ``tuser`` beat, which it
-holds. A beat of the failing pair that carries ``tuser`` is held in the same way, except when
-both beats carry ``tuser`` and the pair fails only on ``tlast``: that pair is discarded, since
-starting from it again would fail again. When both
-inputs hold a ``tuser`` beat, STATUS.FRAME_ERROR clears and the pair starts a new stripe
-under the rules above. A beat lost on one input therefore costs the rest of that stripe and
-nothing more.
+further line of that stripe is produced. STRIPE_DONE is not set for it.
+
+The stream input is then disarmed. Both inputs keep ``tready`` high and every beat is
+discarded, whatever its markers. The input is re-armed only when the core has seen
+``CTRL.ENABLE`` low with both skid buffers empty, no ``tvalid`` at either port and the aborted
+stripe gone from the output. STATUS.DISARMED and STATUS.FRAME_ERROR then clear, and the next
+pair of ``tuser`` beats starts a stripe once ENABLE is set again. We do not resume at the next
+``tuser`` beat of each input on its own, because a lost ``tuser`` beat (or a lost last beat,
+whose pair carries the other input's ``tuser``) would then pair ambient stripe ``k+2`` with
+flash stripe ``k+1``, and every marker would agree from then on.
+
+A core reset leaves the input disarmed in the same way. At power-on ENABLE is 0, so the input
+is re-armed within a few cycles of the core reset ending and no step is needed.
+
+The driver recovers from a framing error or a core reset as follows:
+
+1. Stop both input streams (and wait for them to drain into the block).
+2. Clear CTRL.ENABLE.
+3. Poll STATUS until DISARMED reads 0.
+4. After a core reset, set CTRL.COMMIT (the tables on ``hclk`` are kept, see Resets).
+5. Restart both streams at a stripe start and set CTRL.ENABLE.
 
 Unit structure
 --------------
@@ -332,8 +351,10 @@ description for the map). Software writes the tables and then sets CTRL.COMMIT.
 
 At a stripe start the core takes a working copy of ``STRIPE_LINES``, ``RANGE_SHIFT``,
 ``SHADOW_THR``, ``SPECULAR_THR``, ``SPATIAL`` and ``RANGE`` when CTRL.COMMIT, as seen on
-``core_clk``, is 1, and for the first stripe after a core reset whether or not COMMIT is set.
-A stripe with no copy keeps the set that it had. The copy uses a four-phase handshake:
+``core_clk``, is 1. A stripe with no copy keeps the set that it had, provided that a copy has
+completed since the last core reset. Otherwise the stripe start waits for COMMIT, so the
+working copy is always a set that software committed and never one that it is still writing.
+The copy uses a four-phase handshake:
 
 1. The core raises its request (``copy_req``).
 2. The fabric side sees it through a two-flop synchroniser, stops accepting writes to the
@@ -343,6 +364,14 @@ A stripe with no copy keeps the set that it had. The copy uses a four-phase hand
    request.
 4. The fabric side sees the request fall, clears COMMIT and drops its acknowledge. The core
    starts the stripe when it sees the acknowledge low.
+
+The request falls only after the load, so its fall is the core's report that the set has been
+captured, and COMMIT clears on nothing else. A request that falls because the core is reset
+does not clear COMMIT, and the fabric side opens a copy only while COMMIT is 1, so a request
+still crossing from before a fabric reset is ignored. A fabric reset seen by the core during a
+copy abandons it, and the stripe start waits for the next COMMIT, because a load near the reset
+may have taken tables that were being reset. The core never loads in a cycle in which it sees
+the fabric in reset.
 
 A copy of ``STRIPE_LINES = 0`` is refused: the working ``STRIPE_LINES`` keeps its previous
 value and the other registers are copied. While COMMIT reads 1 or a copy is open, writes to
@@ -354,6 +383,17 @@ Events
 Stripe done and framing error travel from the core to ``hclk`` as toggles through two-flop
 synchronisers. ``CTRL.ENABLE``, COMMIT and the status levels travel as levels through
 two-flop synchronisers.
+
+A reset of one domain changes its reset state and clears its toggles, request or acknowledge
+on the same edge, and the two signals cross on separate synchronisers. Every received toggle,
+request and acknowledge therefore passes two flops more than the other domain's reset state,
+and its event is discarded when that reset is seen in the same cycle or earlier. Two signals
+whose arrival skew at their synchronisers stays below one period of the receiving clock resolve
+at most two cycles apart: one cycle for an edge that falls between their arrivals and one for a
+first stage that resolves late. The crossing constraints bound every path from ``hclk`` to
+``core_clk`` at 700 ps, which with up to 80 ps of clock skew at each end keeps the skew under
+889 ps. Paths from ``core_clk`` to ``hclk`` are bounded at 889 ps, far below the ``hclk``
+period, so there the two resolve at most one cycle apart.
 
 Clocks and gating
 -----------------
@@ -389,7 +429,7 @@ that runs on the free clock, and the enable is the unit's pending work or the co
    * - root gate
      - enabled while
    * - stream input and line buffers, with the SRAM clocks
-     - a beat waits in a skid buffer or at a port, a stripe is open, or a drain is running
+     - a beat waits in a skid buffer or at a port, a stripe is open, or the input is disarmed
    * - block matcher
      - a band is open or waiting to start
    * - window unit
@@ -435,13 +475,14 @@ after reset. In test mode the reset synchroniser passes ``core_rst_n`` straight 
 A reset of one domain alone returns that domain to idle and leaves the other running:
 
 - A core reset empties the pipeline, drops any stripe in progress, makes both ``tready`` and
-  ``out_tvalid`` low while it lasts and for two cycles after, and marks the next stripe as
-  the first after reset (it takes a copy). The registers and tables on ``hclk`` keep their
-  values. STATUS.CORE_RESET reads 1 while the fabric side sees the core in reset.
+  ``out_tvalid`` low while it lasts and for two cycles after, returns the working copy to its
+  reset values and leaves the stream input disarmed. The next stripe waits for COMMIT. The
+  registers and tables on ``hclk`` keep their values. STATUS.CORE_RESET reads 1 while the
+  fabric side sees the core in reset.
 - A fabric reset returns every register and table to its reset value, drops COMMIT and any
-  open copy, and leaves the core's working copy and any stripe in progress untouched. If
-  the core was waiting for a copy it makes its request again once the fabric is out of reset,
-  and then copies the reset values.
+  open copy, and leaves the core's working copy and any stripe in progress untouched. If the
+  core was waiting for a copy, the copy is abandoned and the stripe start waits for the next
+  COMMIT.
 - Each handshake end goes idle while either domain's reset is seen, and an open request is
   made again, so neither side waits forever.
 - Every toggle receiver loads its reference from its synchronised input, with no event,

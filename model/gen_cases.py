@@ -525,8 +525,10 @@ def case_recovery(rng):
     case.run(short_segments[1])
     case.program(second, True)
 
-    # hresetn alone in each hclk cycle from a stripe's offer to past its copy
+    # hresetn alone in each hclk cycle from a stripe's offer to past its copy, after a stripe on
+    # the same set
     case.program(single, True)
+    case.run(single_segment)
     for point in range(RESET_RACE_POINTS):
         case.run(single_segment)
         case.fabric_reset()

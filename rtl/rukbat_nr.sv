@@ -422,18 +422,24 @@ module rukbat_nr #(
 
 `ifndef SYNTHESIS
   // COMMITTED SET CHECK
-  // Every load of the working copy must take the set that software committed. The set is
-  // recorded on hclk while COMMIT is 1. A load that a fabric reset overtakes is abandoned by
-  // the core, so it is not checked.
+  // Every load of the working copy must take the set that software committed, which is recorded
+  // on hclk while COMMIT is 1. A load that a fabric reset overtakes is not checked, but then no
+  // stripe may start on it: every stripe starts on the working copy of the last checked load.
   localparam int SET_BITS = 12 + 4 + 10 + 10 + 25 * 8 + 64 * 8;
 
   logic [SET_BITS-1:0] fabric_set;
+  logic [SET_BITS-1:0] working_set;
   logic [SET_BITS-1:0] committed_set;
+  logic [SET_BITS-1:0] trusted_set;
   logic                committed;
   logic                reset_since_commit;
+  logic                loaded;
+  logic                load_checked;
+  logic                trusted;
 
   assign fabric_set = {fabric_stripe_lines, fabric_range_shift, fabric_shadow_threshold, fabric_specular_threshold,
                        fabric_spatial_table, fabric_range_table};
+  assign working_set = {stripe_lines, range_shift, shadow_threshold, specular_threshold, spatial_table, range_table};
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -448,12 +454,25 @@ module rukbat_nr #(
   initial begin
     committed = 1'b0;
     reset_since_commit = 1'b0;
+    trusted = 1'b0;
   end
 
   always @(posedge core_clk) begin
+    loaded <= u_table_copy.load;
+    load_checked <= !reset_since_commit;
     if (u_table_copy.load && !reset_since_commit) begin
       assert (committed && fabric_set == committed_set)
         else $error("working copy loaded from a set that was not committed");
+    end
+    if (reset) begin
+      trusted <= 1'b0;
+    end else if (loaded) begin
+      trusted <= load_checked;
+      trusted_set <= working_set;
+    end
+    if (stripe_start) begin
+      assert (trusted && working_set == trusted_set)
+        else $error("stripe started on a working copy that no checked load gave");
     end
   end
 `endif

@@ -53,6 +53,7 @@ module table_copy (
   state_t state;
   state_t state_next;
   logic   copy_valid;
+  logic   abandon;
   logic   load;
 
   // CROSSINGS
@@ -119,7 +120,7 @@ module table_copy (
   // A stripe start copies when COMMIT is seen, and otherwise goes ahead only on a working copy
   // that an earlier copy loaded. A request waits for the acknowledge to be low, because one
   // raised before a core reset can still be high when the reset ends. A fabric reset abandons
-  // the copy, and if it came after the load the working copy is no longer trusted.
+  // the copy, and the stripe start then waits for the next COMMIT.
   always_comb begin
     state_next = state;
     case (state)
@@ -147,10 +148,8 @@ module table_copy (
       STATE_RELEASE: begin
         if (fabric_reset_seen) begin
           state_next = STATE_IDLE;
-        end else if (!copy_ack_seen & copy_request) begin
-          state_next = STATE_READY;
         end else if (!copy_ack_seen) begin
-          state_next = STATE_IDLE;
+          state_next = STATE_READY;
         end
       end
       STATE_READY: begin
@@ -164,7 +163,9 @@ module table_copy (
     endcase
   end
 
-  assign load = (state == STATE_REQUEST) & copy_ack_seen;
+  assign load = (state == STATE_REQUEST) & copy_ack_seen & !fabric_reset_seen;
+  assign abandon = ((state == STATE_START) & !commit_seen)
+                 | (((state == STATE_REQUEST) | (state == STATE_RELEASE)) & fabric_reset_seen);
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -176,8 +177,10 @@ module table_copy (
       state <= state_next;
       copy_req <= state_next == STATE_REQUEST;
       tables_ready <= state_next == STATE_READY;
-      if (state == STATE_RELEASE) begin
-        copy_valid <= !fabric_reset_seen;
+      if (abandon) begin
+        copy_valid <= 1'b0;
+      end else if ((state == STATE_RELEASE) & !copy_ack_seen) begin
+        copy_valid <= 1'b1;
       end
     end
   end

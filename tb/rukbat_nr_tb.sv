@@ -1761,9 +1761,13 @@ module rukbat_nr_tb;
     stripe_done_event("stripe on the set committed after the core reset");
     ahb_expect(ADDRESS_CTRL, 32'h1, "COMMIT cleared by the copy after the core reset");
 
-    // hresetn alone, two cycles long, started in each hclk cycle after a stripe is offered
+    // hresetn alone, two cycles long, started in each hclk cycle after a stripe is offered. A
+    // stripe on the same set comes first, because a stripe that meets the reset before its copy
+    // may start on the working copy that it finds.
     program_set(3, 1);
-    stripe = 5;
+    run_segment(3);
+    wait_stripes(6, stripe_budget(1));
+    stripe = 6;
     points = 0;
     while (step_index < step_count) begin
       run_segment(3);
