@@ -181,7 +181,7 @@ is re-armed within a few cycles of the core reset ending and no step is needed.
 
 The driver recovers from a framing error or a core reset as follows:
 
-1. Stop both input streams (and wait for them to drain into the block).
+1. Stop both input streams. Beats already offered are taken and discarded.
 2. Clear CTRL.ENABLE.
 3. Poll STATUS until DISARMED reads 0.
 4. After a core reset, set CTRL.COMMIT (the tables on ``hclk`` are kept, see Resets).
@@ -357,11 +357,12 @@ working copy is always a set that software committed and never one that it is st
 The copy uses a four-phase handshake:
 
 1. The core raises its request (``copy_req``).
-2. The fabric side sees it through a two-flop synchroniser, stops accepting writes to the
-   copied registers (as while COMMIT reads 1) and raises its acknowledge (``copy_ack``).
-3. The core sees the acknowledge through a two-flop synchroniser, loads every copied register
-   in that cycle (the data has been still for at least two ``hclk`` cycles), and drops its
-   request.
+2. The fabric side sees it through a two-flop synchroniser and two further flops (see
+   Events), stops accepting writes to the copied registers (as while COMMIT reads 1) and
+   raises its acknowledge (``copy_ack``).
+3. The core sees the acknowledge through a two-flop synchroniser and two further flops, loads
+   every copied register in that cycle (the data has been still for at least two ``hclk``
+   cycles), and drops its request.
 4. The fabric side sees the request fall, clears COMMIT and drops its acknowledge. The core
    starts the stripe when it sees the acknowledge low.
 
@@ -483,8 +484,8 @@ A reset of one domain alone returns that domain to idle and leaves the other run
   open copy, and leaves the core's working copy and any stripe in progress untouched. If the
   core was waiting for a copy, the copy is abandoned and the stripe start waits for the next
   COMMIT.
-- Each handshake end goes idle while either domain's reset is seen, and an open request is
-  made again, so neither side waits forever.
+- Each handshake end goes idle while either domain's reset is seen, and the core makes a new
+  request at the next COMMIT, so neither side waits forever.
 - Every toggle receiver loads its reference from its synchronised input, with no event,
   during its own reset, for two cycles after it and while it sees the other domain in reset,
   so a reset raises no false interrupt.
