@@ -60,7 +60,7 @@ runs/.
      - A beat lost on the flash input pairs ambient beat ``j`` with flash beat ``j+1``, and
        dropping both-or-neither never finds both inputs at ``tuser`` again.
      - Each input drains on its own ``tready`` to its own next ``tuser`` beat; joint transfers
-       resume when both wait there.
+       resume when both wait there. Replaced by the disarmed input of DR-14.
      - bench run ``test=framing`` (one flash beat removed, then a good stripe)
    * - DR-7
      - medium
