@@ -75,7 +75,8 @@
       "+test=reset_min",
       "+test=ahb",
       "+test=tables",
-      "+test=frame_late_row"
+      "+test=frame_late_row",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

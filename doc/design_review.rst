@@ -60,7 +60,7 @@ runs/.
      - A beat lost on the flash input pairs ambient beat ``j`` with flash beat ``j+1``, and
        dropping both-or-neither never finds both inputs at ``tuser`` again.
      - Each input drains on its own ``tready`` to its own next ``tuser`` beat; joint transfers
-       resume when both wait there.
+       resume when both wait there. Replaced by the disarmed input of DR-14.
      - bench run ``test=framing`` (one flash beat removed, then a good stripe)
    * - DR-7
      - medium
@@ -114,6 +114,28 @@ runs/.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
      - the IR run's notes: open
+   * - DR-14
+     - high
+     - Ambient loses the ``tuser`` beat of stripe ``k+1``. Flash is held at its ``tuser`` beat
+       while ambient drains to the ``tuser`` of stripe ``k+2``, so every later stripe pairs
+       ambient ``k+2`` with flash ``k+1`` and all markers agree. Losing ambient's last beat of
+       stripe ``k`` does the same.
+     - A framing error or a core reset disarms the input: both inputs are discarded until the
+       core sees ENABLE low with both inputs empty, and only ENABLE set again starts a stripe.
+       STATUS.DISARMED and a driver sequence were added.
+     - bench runs ``test=framing`` (lost ``tuser`` beat, lost last beat) and
+       ``test=recovery``
+   * - DR-15
+     - high
+     - The first stripe after a core reset copied the tables without COMMIT, so a core reset
+       while software was half way through rewriting them gave a stripe with a set that was
+       never committed.
+     - The stripe start waits for COMMIT unless a copy has completed since the core reset, and
+       COMMIT clears only on the request fall that follows the load, never on one caused by a
+       core reset. A simulation assertion checks every load against the set recorded while
+       COMMIT was 1.
+     - bench run ``test=recovery`` (core reset with half a set written), the assertion in every
+       run
    * - DR-16
      - high
      - With both inputs at full rate, output row 0 could start on the first vector of band 0
@@ -126,6 +148,20 @@ runs/.
        fits the 3 line times from the start of input row ``8b+9`` to output row ``8b``.
      - bench run ``test=frame_late_row`` (a beat lost in rows 9 to 17, at full rate and with
        slow inputs, each followed by a good stripe)
+   * - DR-17
+     - medium
+     - A domain reset clears its acknowledge or toggle on the edge that raises its reset state,
+       and the two cross on separate synchronisers. With the 889 ps crossing bound and clock
+       skew at both ends the arithmetic allows them to resolve three ``core_clk`` cycles apart,
+       one more than the core waited after an acknowledge fell. COMMIT also cleared on a request
+       fall caused by a core reset.
+     - Every received toggle, request and acknowledge takes two flops more than the other
+       domain's reset state, and its event is dropped once that reset is seen. No load in a
+       cycle that sees the fabric reset, and a copy that a fabric reset meets waits for the next
+       COMMIT. The hclk to core_clk bound is 700 ps, keeping the skew under one core_clk period.
+     - bench runs ``test=recovery`` (``hresetn`` in each of 24 ``hclk`` cycles across a copy)
+       and ``test=reset_min``; ``scripts/sync_skew`` runs them and ``test=resets`` with first
+       stages up to two ``core_clk`` or one ``hclk`` edge late
    * - DR-18
      - medium
      - Full-load power came from uncorrelated random pixels, the stimulus reserved for IR drop.
@@ -138,3 +174,11 @@ runs/.
        random pixels with a flat range table, which switch the core most (949 million).
      - bench runs ``test=workload`` and ``test=workload_random`` (bit-exact output, 3,023
        cycles per 1000 pixels each); gate-level power of both runs and sign-off IR: open
+   * - DR-19
+     - low
+     - The effect of clearing ENABLE, or of ``hresetn`` alone, during a stripe was not stated,
+       so a driver could wait forever for input or for STRIPE_DONE.
+     - ENABLE only permits a stripe to start. A stripe in progress runs to its end with its
+       working copy and sets STRIPE_DONE.
+     - bench run ``test=recovery`` (ENABLE cleared at output line 1, ``hresetn`` alone at line
+       2) and ``test=ahb``

@@ -78,6 +78,7 @@ module rukbat_nr #(
   logic              stripe_abort;
   logic              stripe_active;
   logic              frame_error_active;
+  logic              disarmed;
   logic              frame_error_event;
   logic              enable;
   logic [11:0]       stripe_lines;
@@ -116,6 +117,7 @@ module rukbat_nr #(
     .stripe_abort       (stripe_abort),
     .stripe_active      (stripe_active),
     .frame_error_active (frame_error_active),
+    .disarmed           (disarmed),
     .frame_error_event  (frame_error_event)
   );
 
@@ -399,6 +401,7 @@ module rukbat_nr #(
     .core_reset_state          (core_reset_state),
     .stripe_active             (stripe_active),
     .frame_error_active        (frame_error_active),
+    .disarmed                  (disarmed),
     .stripe_done_toggle        (stripe_done_toggle),
     .frame_error_toggle        (frame_error_toggle),
     .copy_req                  (copy_req),
@@ -416,5 +419,62 @@ module rukbat_nr #(
 
   // SCAN
   assign scan_out = 8'd0;
+
+`ifndef SYNTHESIS
+  // COMMITTED SET CHECK
+  // Every load of the working copy must take the set that software committed, which is recorded
+  // on hclk while COMMIT is 1. A load that a fabric reset overtakes is not checked, but then no
+  // stripe may start on it: every stripe starts on the working copy of the last checked load.
+  localparam int SET_BITS = 12 + 4 + 10 + 10 + 25 * 8 + 64 * 8;
+
+  logic [SET_BITS-1:0] fabric_set;
+  logic [SET_BITS-1:0] working_set;
+  logic [SET_BITS-1:0] committed_set;
+  logic [SET_BITS-1:0] trusted_set;
+  logic                committed;
+  logic                reset_since_commit;
+  logic                loaded;
+  logic                load_checked;
+  logic                trusted;
+
+  assign fabric_set = {fabric_stripe_lines, fabric_range_shift, fabric_shadow_threshold, fabric_specular_threshold,
+                       fabric_spatial_table, fabric_range_table};
+  assign working_set = {stripe_lines, range_shift, shadow_threshold, specular_threshold, spatial_table, range_table};
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_since_commit <= committed;
+    end else if (commit_pending) begin
+      committed_set <= fabric_set;
+      committed <= 1'b1;
+      reset_since_commit <= 1'b0;
+    end
+  end
+
+  initial begin
+    committed = 1'b0;
+    reset_since_commit = 1'b0;
+    trusted = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    loaded <= u_table_copy.load;
+    load_checked <= !reset_since_commit;
+    if (u_table_copy.load && !reset_since_commit) begin
+      assert (committed && fabric_set == committed_set)
+        else $error("working copy loaded from a set that was not committed");
+    end
+    if (reset) begin
+      trusted <= 1'b0;
+    end else if (loaded) begin
+      trusted <= load_checked;
+      trusted_set <= working_set;
+    end
+    if (stripe_start) begin
+      assert (trusted && working_set == trusted_set)
+        else $error("stripe started on a working copy that no checked load gave");
+    end
+  end
+`endif
 
 endmodule
