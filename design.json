@@ -64,12 +64,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=workload_random",
       "+test=idle",
       "+test=alternating",
       "+test=heights",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=3",
+      "+test=backpressure",
       "+test=framing +seed=2",
       "+test=resets",
       "+test=reset_min",

@@ -2,10 +2,11 @@ include = "signoff/rukbat_nr.limits.toml"
 design = "design.json"
 
 # POWER
-# Static IR drop is computed at this run's power, so it is the worst case of uncorrelated random
-# pixels. The idle limit takes its full load from the image-like run test=workload instead.
+# Static IR drop is computed in the window of the second stripe of test=workload, so it is the
+# worst case of uncorrelated random pixels. The idle limit takes its full load from the first,
+# image-like stripe of the same run instead.
 [power]
-workload = "test=workload_random"
+workload = "test=workload"
 from_ns = "random_start_ns"
 to_ns = "random_end_ns"
 

@@ -164,9 +164,11 @@ module rukbat_nr_tb;
   int          stripe_count = 0;
   int          step_count = 0;
   int          step_index = 0;
+  string       case_name = "";
 
   task automatic load_case(string name);
     string folder;
+    case_name = name;
     folder = {"tests/cases/", name, "/"};
     $readmemh({folder, "amb.hex"}, amb_beats);
     $readmemh({folder, "flash.hex"}, flash_beats);
@@ -910,13 +912,51 @@ module rukbat_nr_tb;
     if (step_index != step_count) begin
       fail($sformatf("the bench did %0d of the %0d steps of the case", step_index, step_count));
     end
-    $display("test=%s: %0d output stripes, %0d output beats checked, %0d core cycles", test_name, monitor_stripe,
-             monitor_total, core_cycles);
+    $display("test=%s case %s: %0d output stripes, %0d output beats checked, %0d core cycles", test_name, case_name,
+             monitor_stripe, monitor_total, core_cycles);
   endtask
 
   function automatic int per_kpixel(longint cycles, int lines);
     return int'((cycles * 1000 + lines * 384) / (lines * 768));
   endfunction
+
+  function automatic void seed_draws(int value);
+    sink_random = xorshift(32'h1F12_3BB5 ^ 32'(value));
+    source_random[0] = xorshift(32'h9E37_79B9 ^ 32'(value * 7919));
+    source_random[1] = xorshift(32'h7F4A_7C15 ^ 32'(value * 104729));
+  endfunction
+
+  // Second case of a run. The design must be idle, with every input taken, no output beat
+  // offered, no stripe active and no event pending, before the monitor and the step list start
+  // over on the next case.
+  task automatic next_case(int draw_seed);
+    logic [31:0] status;
+    wait_sources(stripe_budget(16));
+    repeat (20) @(negedge core_clk);
+    if (out_tvalid || held_valid) begin
+      fail("output beat offered between two cases");
+    end
+    ahb_read(ADDRESS_STATUS, status);
+    if ((status & (STATUS_STRIPE_ACTIVE | STATUS_COPY_PENDING | STATUS_FRAME_ERROR | STATUS_DISARMED)) != 0) begin
+      fail($sformatf("STATUS 0x%0h between two cases, expected the design idle", status));
+    end
+    expect_irq_status(32'h0, "IRQ_STATUS between two cases");
+    monitor_stripe = 0;
+    monitor_beat = 0;
+    monitor_total = 0;
+    mismatches = 0;
+    step_index = 0;
+    sink_mode = 0;
+    sink_hold = 0;
+    sink_run = 0;
+    sink_state = 0;
+    source_gap_percent = '{0, 0};
+    source_gap_min = '{1, 1};
+    source_gap_max = '{1, 1};
+    source_start_delay = '{0, 0};
+    source_hold = '{0, 0};
+    seed_draws(draw_seed);
+  endtask
 
   // Driver recovery after a framing error or a core reset, with both streams stopped: ENABLE
   // cleared, STATUS.DISARMED awaited, then ENABLE set again, with COMMIT if the step asks for it
@@ -970,14 +1010,12 @@ module rukbat_nr_tb;
     finish_case();
   endtask
 
-  // Image-like ambient and flash pair, the full load of the idle limit
+  // Image-like ambient and flash pair, the full load of the idle limit, then uncorrelated random
+  // pixels, the worst case for IR drop
   task automatic test_workload();
     $display("FIGURE lanes %0d", lanes);
     sustained_stripe("workload", "cycles_per_kpixel", "workload_");
-  endtask
-
-  // Uncorrelated random pixels, the worst case for IR drop
-  task automatic test_workload_random();
+    next_case(seed);
     sustained_stripe("workload_random", "random_cycles_per_kpixel", "random_");
   endtask
 
@@ -1095,8 +1133,25 @@ module rukbat_nr_tb;
     finish_case();
   endtask
 
-  // Output back-pressure, input gaps and pauses, and inputs offset from each other
+  // Output back-pressure, input gaps and pauses, and inputs offset from each other. The case runs
+  // twice, with the random draws seeded 1 and 3.
+  localparam int BACKPRESSURE_PASSES = 2;
+
+  int backpressure_seeds [BACKPRESSURE_PASSES] = '{1, 3};
+
   task automatic test_backpressure();
+    for (int pass = 0; pass < BACKPRESSURE_PASSES; pass++) begin
+      if (pass == 0) begin
+        seed_draws(backpressure_seeds[pass]);
+      end else begin
+        next_case(backpressure_seeds[pass]);
+      end
+      $display("backpressure pass %0d, seed %0d", pass, backpressure_seeds[pass]);
+      backpressure_pass();
+    end
+  endtask
+
+  task automatic backpressure_pass();
     longint pause_end;
     load_case("backpressure");
     set_watchdog(6);
@@ -1910,13 +1965,10 @@ module rukbat_nr_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    sink_random = xorshift(32'h1F12_3BB5 ^ 32'(seed));
-    source_random[0] = xorshift(32'h9E37_79B9 ^ 32'(seed * 7919));
-    source_random[1] = xorshift(32'h7F4A_7C15 ^ 32'(seed * 104729));
+    seed_draws(seed);
     start_up();
     case (test_name)
       "workload":     test_workload();
-      "workload_random": test_workload_random();
       "idle":         test_idle();
       "alternating":  test_alternating();
       "heights":      test_heights();
