@@ -172,8 +172,9 @@ runs/.
        IR drop below its worst case.
      - Full load from an image-like ambient and flash pair with typical tables. IR drop from
        random pixels with a flat range table, which switch the core most (949 million).
-     - bench runs ``test=workload`` and ``test=workload_random`` (bit-exact output, 3,023
-       cycles per 1000 pixels each); gate-level power of both runs and sign-off IR: open
+     - bench run ``test=workload`` (the image-like stripe, then the random stripe, bit-exact
+       output, 3,023 cycles per 1000 pixels each); gate-level power of both windows and sign-off
+       IR: open
    * - DR-19
      - low
      - The effect of clearing ENABLE, or of ``hresetn`` alone, during a stripe was not stated,

@@ -478,11 +478,13 @@ that the run prints:
      - the clocks alone after a drained stripe, no input valid
      - ``idle_start_ns`` to ``idle_end_ns``
    * - static IR drop
-     - ``test=workload_random``
-     - the same stripe and rate with uncorrelated random pixels and a flat range table
+     - ``test=workload``
+     - a second stripe of the same size and rate, after the first has drained, with
+       uncorrelated random pixels and a flat range table
      - ``random_start_ns`` to ``random_end_ns``
 
-The two sustained windows run from the end of output line 1 to the end of line ``H-13``. The
+The two sustained windows run from the end of output line 1 to the end of line ``H-13`` of
+their own stripe. The
 image-like pair has smooth shading, slanted edges, texture, and shot and read noise, so
 neighbouring pixels are close as in a capture. The flash frame adds a light that falls off
 across the stripe, a cast shadow and specular glints, and sees the scene moved by up to two
@@ -490,12 +492,12 @@ pixels in regions of 96 columns. Shadow, specular and normal pixels therefore al
 block vectors vary. How far the two stimuli lie apart is listed in Test cases, section Sustained
 workloads.
 
-The random run programs a flat range table (every RANGE entry 255). With the typical table the
+The random stripe is programmed with a flat range table (every RANGE entry 255). With the typical table the
 range weight of most taps of a random window is zero, and the tap lanes then switch less
 than on the image-like stripe, so random pixels alone are not the worst case of this datapath.
 The toggle counts behind this are in the power stimuli record in runs/. Which run draws more
-cell power is settled by the gate-level figures. If the image-like run draws more, the IR run
-no longer covers the worst case and must be changed.
+cell power is settled by the gate-level figures. If the image-like stripe draws more, the IR
+window no longer covers the worst case and must be changed.
 
 Resets
 ------

@@ -1,10 +1,14 @@
 Power stimuli
 =============
 
-The idle-power limit takes its full load from ``test=workload`` and static IR drop takes its
-power from ``test=workload_random`` (specification, section Power). Before this change both
-used one stripe of uncorrelated random pixels with the typical tables. We replaced the full-load
-stripe by an image-like ambient and flash pair and kept the random stripe as its own run.
+The idle-power limit takes its full load from the image-like stripe of ``test=workload`` and
+static IR drop takes its power from the random stripe that follows it in the same run
+(specification, section Power). Before this change both used one stripe of uncorrelated random
+pixels with the typical tables. We replaced the full-load stripe by an image-like ambient and
+flash pair and kept the random stripe, at first as its own run ``test=workload_random``. That
+run was later folded into ``test=workload`` to keep the bench at twelve runs (bench fold
+record), so what this record calls the random run is now the second stripe of
+``test=workload``.
 
 Toggle counts
 -------------
@@ -81,5 +85,5 @@ Toggle counts are not power. Gate-level power of the two runs has not been compu
 the final netlist does not exist yet, and ``scripts/idle_power`` has not been run with the new
 full load. The idle-power figure in the README (0.46 of 22.7 mW) was taken with random pixels
 and the typical tables as full load. Sign-off's power and IR checks have not been run. The
-first gate-level power run must confirm that ``test=workload_random`` draws more cell power
-than ``test=workload``.
+first gate-level power run must confirm that the random window of ``test=workload``
+(``random_start_ns`` to ``random_end_ns``) draws more cell power than its image-like window.
