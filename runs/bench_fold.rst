@@ -72,3 +72,34 @@ On a scratch copy of the cases, one bit flipped in the expected output of ``work
 failed ``test=workload`` in its second case (``output stripe 0 (H=32) line 15 beat 78``). One
 bit flipped in ``backpressure`` failed both passes of ``test=backpressure``, at 135,526 ns and
 at 294,499 ns. One bit in the last good stripe of ``frame_late_row`` failed that run.
+
+Two scratch builds of the bench, not committed, showed that the folded run still checks its
+second case. With the first stripe's done event left uncleared, ``test=workload`` failed at the
+case boundary (``IRQ_STATUS between two cases: 0x00c reads 0x00000001``). With the output made
+ready in random runs for the second case, the random stripe failed its rate check (``10502
+cycles per 1000 pixels in workload_random, above 1.02 x 3000``).
+
+Results
+-------
+
+``signoff run signoff/rukbat_nr.toml --only lock,design,bench,coverage,mutants -j 4``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  mutants      2 of 2 items passed, 669 s
+
+Coverage reaches 99.7% of lines (1,332 of 1,336) and 99.5% of branches (586 of 589). The
+default mutant draw catches 28 of 30 and 17 of 20 in control logic, with the same survivors
+(2, 23, 93, 100 and 108) as before the merge, so the mutant record still holds. ``make xcheck``
+and ``make sync-skew`` (``recovery``, ``reset_min`` and ``resets`` at seeds 1 to 3 with late
+synchronisers) pass.
+
+Not run
+-------
+
+Gate-level runs, the idle-power script and sign-off's power and IR checks were not run, so the
+longer ``test=workload`` has not yet been simulated on a netlist. The second mutant draw
+(``--seed 2``) was not repeated.
