@@ -20,9 +20,13 @@ synth:
 	$(ORFS) synth
 
 # FLOORPLAN
+# The die outline is fixed at RTL freeze: 54% starting utilization at 1.6:1 from the frozen
+# synthesis. The generator still places the macros and pins in it.
+DIE_OUTLINE := 264.816 165.510
+
 floorplan: synth
 	openroad -exit -no_init -threads $(NUM_CORES) -python flow/floorplan.py \
-		--odb $(RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan
+		--odb $(RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan --outline $(DIE_OUTLINE)
 	$(ORFS) floorplan
 
 # PLACEMENT
@@ -99,7 +103,8 @@ ci-flow: floorplan
 	CI_ODB=$(CI_ODB) CI_SDC=constraints/func.sdc \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/ci_timing.tcl
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-		--odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt
+		--odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb --chains $(RESULTS)/scan_chains.txt \
+		--outline $(DIE_OUTLINE)
 	$(MAKE) --no-print-directory scan-check-bad
 	signoff run signoff/rukbat_nr.toml --early $(CI_ODB)
 
@@ -108,7 +113,7 @@ ci-flow: floorplan
 # on the lines that the fault concerns and on no other.
 scan-check-bad:
 	openroad -exit -no_init -python scripts/break_chain.py --odb $(CI_ODB) --synth $(RESULTS)/1_synth.odb \
-		--chains $(RESULTS)/scan_chains.txt --out build/scan_breaks
+		--chains $(RESULTS)/scan_chains.txt --outline $(DIE_OUTLINE) --out build/scan_breaks
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--odb", required=True, help="stitched placed database")
     parser.add_argument("--synth", required=True, help="synthesized database")
     parser.add_argument("--chains", required=True, help="chain file of the stitched database")
+    parser.add_argument("--outline", nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen die outline, um")
     parser.add_argument("--out", required=True, help="folder for the broken copies and their logs")
     args = parser.parse_args()
 
@@ -100,7 +101,7 @@ def main():
         odb.dbDatabase.destroy(db)
 
         result = subprocess.run(["openroad", "-exit", "-no_init", "-python", str(CHECK), "--odb", str(out / f"{name}.odb"),
-                                 "--synth", args.synth, "--chains", args.chains],
+                                 "--synth", args.synth, "--chains", args.chains, "--outline", *args.outline],
                                 capture_output=True, text=True)
         (out / f"{name}.log").write_text(result.stdout + result.stderr)
         failed = [line for line in result.stdout.splitlines() if line.startswith(("FAIL  ", "FLOORPLAN CHECK FAIL"))]

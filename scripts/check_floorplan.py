@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", required=True, help="chain file written by the scan stitch")
+    parser.add_argument("--outline", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="die outline fixed at RTL freeze, um")
     args = parser.parse_args()
 
     db, block = read_block(args.odb)
@@ -220,6 +222,8 @@ def main():
     # OUTLINE AND UTILIZATION
     width, height = die[2] - die[0], die[3] - die[1]
     report.check("die aspect 1.6:1", abs(width / height - 1.6) < 0.01, f"{width:.3f} x {height:.3f} um")
+    report.check("die is the frozen outline", abs(width - args.outline[0]) < 1e-3 and abs(height - args.outline[1]) < 1e-3,
+                 f"{width:.3f} x {height:.3f} um against {args.outline[0]:.3f} x {args.outline[1]:.3f} um")
     macro_area = 0.0
     cell_area = 0.0
     for inst in synth_block.getInsts():
