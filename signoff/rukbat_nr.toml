@@ -84,3 +84,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin before placement and stitches the chains; scan_en low selects the functional path"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[12]", "hrdata[13]", "hrdata[14]", "hrdata[15]", "hrdata[18]", "hrdata[19]", "hrdata[20]",
+         "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]",
+         "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register has a field in these bits, so they read as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["out_tdata[60]", "out_tdata[61]", "out_tdata[62]", "out_tdata[63]"]
+reason = "an output beat carries six 10-bit pixels in bits 59 to 0, and the top four bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["amb_tdata[60]", "amb_tdata[61]", "amb_tdata[62]", "amb_tdata[63]",
+         "flash_tdata[60]", "flash_tdata[61]", "flash_tdata[62]", "flash_tdata[63]"]
+reason = "an input beat carries six 10-bit pixels in bits 59 to 0, and the top four bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike and IDLE and BUSY alike, which htrans[1] alone tells apart"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+         "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+         "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has a field above bit 11"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.commit_pending", "u_ahb_regs.copy_ack", "u_ahb_regs.ctrl_enable", "u_stream_in.frame_error_active",
+        "u_stream_in.stripe_active", "u_table_copy.copy_req", "u_table_copy.frame_error_toggle",
+        "u_table_copy.stripe_done_toggle"]
+reason = "ENABLE, COMMIT, the copy request and acknowledge and the status levels cross as levels, stripe done and framing error as toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_regs.fabric_reset_state", "u_table_copy.core_reset_state"]
+reason = "each domain sees the other's reset state through a two-flop synchroniser, so its handshake ends and toggle receivers go idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.fabric_stripe_lines", "u_ahb_regs.fabric_range_shift", "u_ahb_regs.fabric_shadow_threshold",
+        "u_ahb_regs.fabric_specular_threshold", "u_ahb_regs.fabric_spatial_table", "u_ahb_regs.fabric_range_table"]
+reason = "the copied registers are held still while a copy is open, and the core loads them on its synchronised acknowledge"
