@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views ci ci-function ci-flow scan-check-bad clean-flow
+.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views signoff ci ci-function ci-flow scan-check-bad clean-flow
 
 # SYNTHESIS
 synth:
@@ -88,6 +88,15 @@ views: final
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/rukbat_nr.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/rukbat_nr.spef
 	ls -l $(VIEWS)
+
+# SIGN-OFF
+# The whole sign-off run and the own checks, from the final database and views. The own checks
+# run whatever the sign-off verdict, and the target fails if either does.
+signoff: views clock-report
+	signoff run signoff/rukbat_nr.toml -j $(NUM_CORES); status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	echo "signoff: sign-off exit $$status, own checks exit $$own"; \
+	test $$status -eq 0 -a $$own -eq 0
 
 # CI
 # Synthesis, floorplan and global placement, then the constraints, the floorplan and scan rules,

@@ -1,6 +1,9 @@
 include = "signoff/rukbat_nr.limits.toml"
 design = "design.json"
 
+# A flat design of about 100,000 cells: every tool gets four times its usual time.
+patience = 4
+
 # POWER
 # Static IR drop is computed at this run's power, so it is the worst case of uncorrelated random
 # pixels. The idle limit takes its full load from the image-like run test=workload instead.
