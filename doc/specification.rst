@@ -553,7 +553,30 @@ Floorplan and clocking
 ----------------------
 
 The die is a rectangle 1.6 times as wide as high, sized for 54% starting utilization (cells
-and macros over the core) from the first full synthesis, and fixed at RTL freeze.
+and macros over the core) from the synthesis of the frozen RTL, and fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 623f01e. From then on a change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test. The frozen synthesis (run 06) has
+12,137 um2 of standard cells and 10,534 um2 of macros, which at 54% and 1.6:1 give the outline
+that the flow uses from now on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+   * - die
+     - 264.816
+     - 165.510
+   * - core
+     - 260.496
+     - 161.190
+
+The core sits 2.16 um inside the die on every side and is snapped to whole sites and rows.
 
 - The flash bank is a row of 8 SRAMs along the north edge and the ambient bank a row of 7
   along the south edge, both from the west edge eastward. Macros are never turned by 90

@@ -129,7 +129,7 @@ reason = "core_rst_n is asserted asynchronously and released through the core re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.commit_pending", "u_ahb_regs.copy_ack", "u_ahb_regs.ctrl_enable", "u_stream_in.frame_error_active",
+from = ["u_ahb_regs.commit_pending", "u_ahb_regs.copy_ack", "u_ahb_regs.ctrl_enable", "u_stream_in.disarmed", "u_stream_in.frame_error_active",
         "u_stream_in.stripe_active", "u_table_copy.copy_req", "u_table_copy.frame_error_toggle",
         "u_table_copy.stripe_done_toggle"]
 reason = "ENABLE, COMMIT, the copy request and acknowledge and the status levels cross as levels, stripe done and framing error as toggles, each through a two-flop synchroniser"
