@@ -58,6 +58,26 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - not routed
      - 13,236 plus 0.5% hold buffers
      - ``clock_tree_trial.rst``
+   * - 05
+     - b4c8001, 9 lanes
+     - detailed routing, stopped after iteration 1 (5,615 markers)
+     - +11.1 after the tree; 0 at global route
+     - 0
+     - +3.7 after the tree
+     - 0
+     - not finished
+     - 14,500 after the tree
+     - ``run05_first_pass.rst``
+   * - 06
+     - 623f01e, frozen RTL
+     - detailed routing (iteration 1: 6,115 markers)
+     - 0 at global route
+     - 0
+     - met at global route
+     - 0
+     - not finished
+     - 14,564 after the tree
+     - this table; record to follow with the routed run
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``.
