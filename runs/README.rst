@@ -66,7 +66,7 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - +3.7 after the tree
      - 0
      - not finished
-     - 14,500 after the tree
+     - 14,527 after the tree
      - ``run05_first_pass.rst``
    * - 06
      - 623f01e, frozen RTL
