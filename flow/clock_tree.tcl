@@ -255,8 +255,9 @@ foreach side {west east} {
 }
 puts "trunk groups: $groups"
 
-# The trunk nets take double width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunk nets take double spacing. Double width as well left 57 RECTONLY markers at the vias
+# and pins of the trunk nets that detailed routing could not clear in run 06.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[string match core_clk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
