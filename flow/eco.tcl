@@ -81,49 +81,77 @@ if {$clean} {
 }
 
 # REPAIR
-# Instance masters and places are recorded first, so that the nets of every new, resized or
-# moved cell can be found afterwards.
-set state [dict create]
-foreach inst [$block getInsts] {
-  dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Only swaps between threshold flavours are made. ASAP7's L, R and SL cells share their
+# footprint and pins, so every place and wire stands and the extracted parasitics stay valid.
+# Rebuffering on the routed database failed in trials: the resizer needs trees from global
+# routes that it does not have (RSZ-0074), and the detailed router then lost pins of untouched
+# nets (DRT-0206).
+proc eco_flavour {inst direction} {
+  set name [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + $direction}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$stem[lindex $order $index]]
+  return [expr {$cell eq "" ? "" : [get_name [lindex $cell 0]]}]
 }
 
-remove_fillers
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-detailed_placement
-check_placement -verbose
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $state $name] && [dict get $state $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+proc eco_swap {check corner margin direction passes} {
+  set swapped 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    # Names are collected first, because a swap invalidates the paths.
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst ne ""} {
+          dict set names [get_full_name $inst] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $names] {
+      set inst [get_cells $name]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} [get_property $inst ref_name]]} {
+        continue
+      }
+      # A faster gate shortens its hold paths and a slower one lengthens its setup paths, so a
+      # gate is only swapped while the other check keeps room for one flavour step.
+      set other [expr {$check eq "max" ? "slack_min" : "slack_max"}]
+      set room 1e9
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+        set room [expr {min($room, [get_property $pin $other])}]
+      }
+      if {$room < $::eco_room} {
+        continue
+      }
+      set cell [eco_flavour $inst $direction]
+      if {$cell ne "" && [[ord::get_db] findMaster $cell] ne "NULL"} {
+        replace_cell $inst $cell
+        incr changed
+      }
+    }
+    incr swapped $changed
+    puts "eco: $check pass $pass at $corner, $changed cells swapped"
+    if {$changed == 0} {
+      break
     }
   }
+  return $swapped
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-detailed_route -output_drc $out/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
+# Setup paths at SS move to faster flavours, then hold paths at FF to slower ones, and setup
+# once more, each gate only with 25 ps of room in the other check.
+set ::eco_room 25
+set faster [eco_swap max slow $setup_margin 1 10]
+set slower [eco_swap min fast $hold_margin -1 10]
+incr faster [eco_swap max slow $setup_margin 1 10]
+puts "eco: $faster cells made faster, $slower cells made slower"
 
 # TIMING AFTER
 eco_extract after
