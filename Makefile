@@ -54,17 +54,16 @@ route: cts
 	$(ORFS) route
 
 # ECO
-# Setup and hold are read on the extracted routed database, and misses are repaired there. The
-# result is the routed database of the flow variant "eco", from which the final stage runs.
+# Setup and hold are read on the extracted routed database, and misses are repaired there by
+# threshold-flavour swaps, which leave the routing as it is. The result is the routed database
+# of the flow variant "eco", from which the final stage runs.
 eco: route
 	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
 	ECO_IN=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_DIR=$(FINAL_RESULTS) \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
-	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" FLOW_HOME=$(FLOW_HOME) \
+	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
-
-ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 # FINAL DATABASE AND GDS
 # The final report writes 6_final.odb, the netlist and the extracted SPEF, then the GDS is streamed.
