@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED DATABASE
-# Timing is read with extracted parasitics at SS and FF. Where setup or hold misses, the repair
-# runs with incremental global routing, the wires of every touched net are removed, and the
-# detailed router completes them. A clean database passes through unchanged.
+# Timing is read with extracted parasitics at SS and FF. Where setup or hold misses, gates on the
+# failing paths change threshold flavour, and timing is extracted again. A clean database passes
+# through unchanged.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
 set out $::env(ECO_DIR)
