@@ -70,14 +70,15 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - ``run05_first_pass.rst``
    * - 06
      - 623f01e, frozen RTL
-     - detailed routing (iteration 1: 6,115 markers)
+     - detailed routing, stopped after 38 iterations on 15 clock-trunk markers (06a); restarted
+       with the trunk rule fixed (06b)
      - 0 at global route
      - 0
      - met at global route
      - 0
-     - not finished
+     - 15 RECTONLY markers left in 06a
      - 14,564 after the tree
-     - this table; record to follow with the routed run
+     - ``run06_frozen.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``.
