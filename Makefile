@@ -156,6 +156,11 @@ runs/placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FLOW_WORK)/3_place.def \
 		-rd lefs=$(PICTURE_LEFS) -rd out=$@
 
+# runs/routed.png is drawn from the final DEF, with the signal wires on M4 to M7.
+runs/routed.png: scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FINAL_RESULTS)/6_final.def \
+		-rd lefs=$(PICTURE_LEFS) -rd wires=M4,M5,M6,M7 -rd out=$@
+
 # OWN CHECKS
 # What sign-off does not measure: control outputs known after reset (Icarus, four-state), the reset
 # and copy runs with synchronisers that capture late, the scan chains shifted through the netlist,

@@ -1,4 +1,4 @@
-# klayout -zz -r scripts/layout_picture.py -rd layout_def=DEF -rd lefs=LEF,LEF -rd out=PNG
+# klayout -zz -r scripts/layout_picture.py -rd layout_def=DEF -rd lefs=LEF,LEF -rd out=PNG [-rd wires=M2,M3]
 import klayout.db as db
 import klayout.lay as lay
 
@@ -24,6 +24,10 @@ view.max_hier()
 # Cell outlines and first metal show where the logic sits, and the macros' obstructions show the
 # SRAMs; the supply mesh is left out, since it would cover the rest.
 shown = ("OUTLINE", "M1", "M4.OBS", "M4.PIN")
+try:
+    shown += tuple(wires.split(","))
+except NameError:
+    pass
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
