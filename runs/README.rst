@@ -79,6 +79,16 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 15 RECTONLY markers left in 06a
      - 14,564 after the tree
      - ``run06_frozen.rst``
+   * - 06b
+     - 623f01e, frozen RTL
+     - final database and GDS
+     - +22.3 (extracted)
+     - 0
+     - +0.7 (extracted)
+     - 0
+     - 0
+     - 14,621
+     - ``run06_frozen.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
-drawn by ``make runs/placed.png``.
+drawn by ``make runs/placed.png``, and ``routed.png`` is run 06b, drawn by ``make runs/routed.png``.

@@ -94,3 +94,86 @@ changed tree script, and repeated global routing before its detailed route.
      - 248
      - 92
      - 15 after 38, stopped
+   * - 06b, trunk at double spacing
+     - 35,957
+     - 5,878
+     - 4,552
+     - 109
+     - 2
+     - 0 after 5
+
+Run 06b's detailed route took 53 minutes on 12 threads and 38 GB, with 649,373 um of wire
+and 1,075,984 vias. ASAP7 has no antenna rules, so the antenna repair inserted nothing (the
+platform has no diode cell either), and the platform has no metal-fill rules, so filler cells
+are the only fill.
+
+ECO and final stage
+-------------------
+
+The ECO stage extracted the routed database and found nothing to repair, so it passed the
+database through unchanged:
+
+.. code-block:: text
+
+   eco before slow: setup WNS 22.3 ps TNS 0.0 ps, hold WNS 14.2 ps
+   eco before fast: setup WNS 217.7 ps TNS 0.0 ps, hold WNS 0.7 ps
+   eco: no setup or hold miss at SS or FF, database unchanged
+
+The stage swaps threshold flavours on failing paths. Rebuffering with incremental global
+routing failed on a routed database in a trial on the platform's gcd (RSZ-0074, then DRT-0206
+on nets that were not touched), so it was dropped. On the run 06 global-route database with an
+840 ps clock the swaps took setup from -42.6 to -30.4 ps and could not reach a hold miss at FF.
+
+The final stage wrote the database, netlist, SPEF and GDS (``runs/routed.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - final database
+     - figure
+     - limit
+   * - cells (taps, fillers and decaps aside)
+     - 101,295, 14,621 um2
+     -
+   * - SLVT share
+     - 23.6%
+     - 32%
+   * - hold buffers
+     - 8,338, 4.2% of the cell area
+     - under 10%
+   * - utilization
+     - 59.9%
+     -
+
+Clock report on the extracted SPEF (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion (ps)
+     - mean (ps)
+     - skew (ps)
+   * - core_clk, SS
+     - 282.7 to 351.9
+     - 327.2
+     - 69.2
+   * - core_clk, FF
+     - 192.7 to 236.3
+     - 220.9
+     - 43.6
+   * - hclk, SS
+     - 208.4 to 226.3
+     - 216.7
+     - 17.9
+   * - hclk, FF
+     - 128.4 to 150.2
+     - 136.4
+     - 21.8
+
+.. code-block:: text
+
+   FAIL  slow core_clk: insertion 351.9 ps over 350 ps
+
+The largest insertion misses the 350 ps limit by 1.9 ps, on a leaf of the block matcher's
+branch. Skew holds at both corners.
