@@ -86,7 +86,8 @@ views: final
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -L "write_views:" $(VIEWS)/logs/*.log && status=1; exit $$status
+	for log in $(VIEWS)/logs/*.log; do grep -q "write_views:" $$log || { echo "no views in $$log"; status=1; }; done; \
+	exit $$status
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/rukbat_nr.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/rukbat_nr.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/rukbat_nr.spef
