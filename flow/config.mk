@@ -41,6 +41,10 @@ export POST_PDN_TCL            = $(PROJECT_DIR)/flow/pdn_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY           = 0.60
+# Repairs aim 20% inside Liberty's slew and load limits. Run 06b repaired to the limits on
+# estimated parasitics and routed 44 pins up to 50 ps over the 320 ps slew limit at SS.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/post_global_place.tcl
 export POST_RESIZE_TCL         = $(PROJECT_DIR)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/detail_place_check.tcl
