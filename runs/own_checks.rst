@@ -118,3 +118,50 @@ buffer is not reported. Synchronisers are found through the module hierarchy kep
 database, and the check fails if none is found. The check has been run only on the globally
 placed database, not after placement repair or the clock tree. ``scan-check-bad`` runs in
 ``make ci`` after the floorplan and scan check.
+
+On the run 06b final database
+-----------------------------
+
+All own checks ran on the final database, netlist and SPEF of run 06b (frozen RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - limit
+     - verdict
+   * - scan shift (``make scan-shift``), shift mode, 8 chains
+     - 7 chains of 2,184 to 2,185 flops and one of 788 flushed with a random pattern, no
+       mismatch
+     - every bit out as shifted in
+     - SCAN SHIFT PASS
+   * - SLVT share (``make cell-shares``)
+     - 23.6% of 101,295 cells
+     - 32%
+     - pass
+   * - hold-buffer share
+     - 4.2% of the cell area (8,338 buffers)
+     - under 10%
+     - pass
+   * - utilization
+     - 59.9% of the core
+     - reported only
+     -
+   * - idle against full load at TT (``make idle-power``)
+     - 1.67 mW idle (``test=idle``) against 42.7 mW full load (``test=workload``, image-like
+       pair), 3.9%
+     - 15%
+     - IDLE POWER PASS
+   * - clock skew (``make clock-report``)
+     - 69.2 ps at SS, 43.6 ps at FF over every flop and SRAM clock pin
+     - 80 ps
+     - pass
+   * - largest insertion
+     - 351.9 ps at SS, 236.3 ps at FF
+     - 350 ps
+     - FAIL, 1.9 ps over
+
+The idle figure is standard-cell power from zero-delay simulation of the final netlist with
+extracted parasitics, so glitch power is left out; the SRAMs draw 47.4 mW at full load and 1.93
+mW idle by their Liberty figures, which the limit does not count.
