@@ -63,6 +63,7 @@ eco: route
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
 	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_DIR=$(FINAL_RESULTS) openroad -exit -no_init flow/eco_apply.tcl
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 
 # FINAL DATABASE AND GDS

@@ -65,6 +65,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from instances"
 
+# The database is written before any extraction, because extract_parasitics drops the router's
+# patches. Swaps found below go to a list that a second session applies to this copy.
+write_db $out/5_route.odb
+
 # TIMING BEFORE
 eco_extract before
 set before [eco_slacks before]
@@ -74,9 +78,10 @@ foreach corner {slow fast} {
     set clean 0
   }
 }
+set swaps [open $out/swaps.txt w]
 if {$clean} {
+  close $swaps
   puts "eco: no setup or hold miss at SS or FF, database unchanged"
-  write_db $out/5_route.odb
   exit
 }
 
@@ -133,6 +138,7 @@ proc eco_swap {check corner margin direction passes} {
       set cell [eco_flavour $inst $direction]
       if {$cell ne "" && [[ord::get_db] findMaster $cell] ne "NULL"} {
         replace_cell $inst $cell
+        puts $::swaps "[get_full_name $inst] $cell"
         incr changed
       }
     }
@@ -154,6 +160,6 @@ incr faster [eco_swap max slow $setup_margin 1 10]
 puts "eco: $faster cells made faster, $slower cells made slower"
 
 # TIMING AFTER
-eco_extract after
+# The swaps keep every wire, so the extraction from before still holds.
+close $swaps
 eco_slacks after
-write_db $out/5_route.odb
