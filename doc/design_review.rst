@@ -92,21 +92,23 @@ runs/.
        36 to 52 ps against 58 ps leaves -7 to -24 ps on 1,110 inputs.
      - About 30 ps of lead plus one or two hold buffers on each SRAM input in the pin channels,
        about 3% of cell area.
-     - FF hold after the first clock tree and the hold-buffer area script: open
+     - run 06b: hold slack +0.7 ps at FF in sign-off, SRAM inputs included; hold buffers 4.2%
+       of cell area (``scripts/cell_shares.py``)
    * - DR-11
      - medium
      - A 300 ps insertion budget put the flash SRAM clock pins at the die edge with two gate
        levels, 316 to 356 ps before derate.
      - Flash row in MX or R180 so its clock pins face the band, at most two gate levels with
        the fine gates as leaf drivers, SLVT allowed on clock cells; budget about 320 ps.
-     - clock report after the first clock tree at both corners: open
+     - run 06b clock report on the extracted SPEF: skew 69.2 ps at SS and 43.6 ps at FF, largest
+       insertion 351.9 ps at SS, 1.9 ps over 350 ps (open)
    * - DR-12
      - medium
      - 700 ps of logic a stage plus scan clock-to-Q, setup, uncertainty and OCV comes to 99 to
        106% of the period.
      - At most 600 ps of logic between flops at SS.
-     - run 02: placed WNS +3.3 ps with ideal clocks; four paths still carry about 780 to 830 ps
-       (open)
+     - run 06b: setup slack +40.7 ps at SS after routing in sign-off; the SAD engine still has
+       about 700 ps of logic, over the 600 ps rule (open)
    * - DR-13
      - low
      - Sign-off's macro power setting adds to the SRAM Liberty's own clock energy, counting

@@ -124,7 +124,10 @@ routing failed on a routed database in a trial on the platform's gcd (RSZ-0074, 
 on nets that were not touched), so it was dropped. On the run 06 global-route database with an
 840 ps clock the swaps took setup from -42.6 to -30.4 ps and could not reach a hold miss at FF.
 
-The final stage wrote the database, netlist, SPEF and GDS (``runs/routed.png``).
+The final stage wrote the database, netlist, SPEF and GDS (``runs/routed.png``). Sign-off then
+found the router's patches missing (runs/signoff_run.rst): the ECO stage had extracted before
+writing. With the stage fixed, ECO and final stage ran again on the same routed database, still
+with nothing to repair, and routing, DRC and LVS passed.
 
 .. list-table::
    :header-rows: 1
