@@ -2,18 +2,49 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 
 set top $::env(DESIGN_NAME)
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+# ARRAYS
+# Register arrays become flops before coarse synthesis. Left to the memory passes, arrays that are
+# written all at once are widened into one word, so their flops lose the element index of the
+# RTL and the netlist can no longer be compared with it register by register.
+hierarchy -check -top $top
+yosys proc
+memory_collect
+memory_map
+opt_clean
 
 # COARSE SYNTHESIS
+# The steps of Yosys's synth, with every opt given -keepdc. Without it, registers whose next
+# states are equal (the SRAM row address bytes of the window unit, say) are merged into one, which
+# drives all their loads and leaves the RTL's copies without a partner in the netlist.
 # Every module is kept, so cells carry their unit's name into layout and timing reports.
-hierarchy -check -top $top
-synth -top $top -run :fine {*}$synth_args
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
 keep_hierarchy
-synth -top $top -run fine: {*}$synth_args
+
+# FINE SYNTHESIS
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # REGISTER NAMES
 splitnets
@@ -29,7 +60,7 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # FLOPS
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # LOGIC
