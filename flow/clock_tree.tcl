@@ -156,6 +156,32 @@ if {[llength $root_gates] != 6} {
 set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
 set leaf_count 0
 set copy_count 0
+set enable_buffers 0
+
+# The copies share the enable of their gate, whose driver was sized for one pin. Each group of
+# copies gets a buffer for its enables, sized for the group, so the slew at the gates' ENA pins
+# does not grow with the number of copies.
+proc buffer_enables {leaves name} {
+  set block [ord::get_db_block]
+  set enable_net [[[lindex $leaves 0] findITerm ENA] getNet]
+  set pins [lmap leaf $leaves {$leaf findITerm ENA}]
+  set span [expr {round($::env(CTS_ENABLE_SPAN) * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach group [pin_groups $pins $::env(CTS_ENABLE_SINKS) $span] {
+    set master [cell_for_load $::env(CTS_ENABLE_BUFFER_CELLS) [group_load $group]]
+    set buffer [odb::dbInst_create $block $master "${name}_$count"]
+    set net [odb::dbNet_create $block "${name}_${count}_net"]
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $enable_net
+    place_at $buffer [centroid $group]
+    incr count
+  }
+  return $count
+}
 foreach root $root_gates {
   foreach iterm [input_pins [[$root findITerm GCLK] getNet]] {
     set gate [$iterm getInst]
@@ -164,6 +190,7 @@ foreach root $root_gates {
     }
     set net [[$gate findITerm GCLK] getNet]
     set index 0
+    set leaves {}
     foreach group [pin_groups [input_pins $net] $::env(CTS_LEAF_SINKS) $leaf_span] {
       set master [cell_for_load $::env(CTS_LEAF_GATE_CELLS) [group_load $group]]
       if {$index == 0} {
@@ -177,12 +204,17 @@ foreach root $root_gates {
         incr copy_count
       }
       place_at $leaf [centroid $group]
+      lappend leaves $leaf
       incr index
       incr leaf_count
+    }
+    if {[llength $leaves] > 1} {
+      incr enable_buffers [buffer_enables $leaves "[$gate getName]_enable"]
     }
   }
 }
 puts "leaf gates: $leaf_count, of which $copy_count are copies"
+puts "enable buffers for copied leaf gates: $enable_buffers"
 
 # SRAM CLOCK PINS
 # The macros' pins are taken off the tree while it is built and balanced. They are hung on the
@@ -198,13 +230,24 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: $sram_count"
 
 # BRANCHES
-# Each root gate stands at the centroid of its branch. A gate is too weak for the wires at the
-# top of its branch, so one buffer beside it takes them.
+# The root gates stand together at the hub, above the clock pin and level with the centre of the
+# core's registers, so that every gate is reached through the same two trunk buffers. Root gates
+# at their branch centroids were reached through side buffers 90 ps later than those near the
+# pin, and the far branches set the tree's insertion. The buffer at the top of each branch
+# stands at its centroid and takes the wire from the hub.
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set branch_pins {}
+foreach gate $root_gates {
+  lappend branch_pins {*}[input_pins [[$gate findITerm GCLK] getNet]]
+}
+set hub [list $pin_x [lindex [centroid $branch_pins] 1]]
+
 set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_GATE_CELL)]
 foreach gate $root_gates {
   set net [[$gate findITerm GCLK] getNet]
   $gate swapMaster $root_master
-  place_at $gate [centroid [input_pins $net]]
+  place_at $gate $hub
   set buffers [build_tree $net "[$gate getName]_tree" $::env(CTS_BRANCH_LEVELS)]
   add_buffer $net [input_pins $net] "[$gate getName]_tree_root"
   puts "[$gate getName]: [incr buffers] branch buffers"
@@ -212,13 +255,12 @@ foreach gate $root_gates {
 
 # TRUNK
 # The port is timed with a BUFx4 driver, so a buffer at the pin takes the trunk. The trunk
-# climbs the channel above the pin to a spine buffer level with the root gates. Root gates and
-# ungated registers within CTS_TRUNK_SPAN of each other share a group buffer. The spine drives
-# the groups near it, and one side buffer for the groups on each side of it further away.
-set pin_box [$clock_port getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+# climbs the channel above the pin to the spine buffer at the hub, which drives the root gates
+# beside it directly. Ungated registers within CTS_TRUNK_SPAN of each other share a group buffer.
+# The spine drives the groups near it, and one side buffer for the groups on each side of it
+# further away.
 set pin_y [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
-set spine_y [lindex [centroid [lmap gate $root_gates {$gate findITerm CLK}]] 1]
+set spine_y [lindex $hub 1]
 set span [expr {round($::env(CTS_TRUNK_SPAN) * $dbu)}]
 
 set port_net [$clock_port getNet]
@@ -230,8 +272,10 @@ set spine [split_net [[$pin_buffer findITerm Y] getNet] $sinks $pin_master core_
 place_at $spine [list $pin_x $spine_y]
 set spine_net [[$spine findITerm Y] getNet]
 
+set root_pins [lmap gate $root_gates {$gate findITerm CLK}]
+set ungated [lmap pin $sinks {expr {$pin in $root_pins ? [continue] : $pin}}]
 set groups 0
-foreach group [pin_groups $sinks [llength $sinks] $span] {
+foreach group [pin_groups $ungated [llength $ungated] $span] {
   if {[llength $group] > 1} {
     add_buffer $spine_net $group core_clk_trunk_[incr groups]
   }

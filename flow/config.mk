@@ -65,6 +65,9 @@ export CTS_BUFFER_CELLS        = 25 BUFx12f_ASAP7_75t_SL 40 BUFx16f_ASAP7_75t_SL
 export CTS_LEAF_SINKS          = 24
 export CTS_LEAF_SPAN           = 40
 export CTS_LEAF_GATE_CELLS     = 6 ICGx2_ASAP7_75t_SL 12 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL
+export CTS_ENABLE_SINKS        = 8
+export CTS_ENABLE_SPAN         = 80
+export CTS_ENABLE_BUFFER_CELLS = 12 BUFx2_ASAP7_75t_SL 25 BUFx4f_ASAP7_75t_SL 1000 BUFx6f_ASAP7_75t_SL
 
 # Balance and SRAM clock pins, in the hook after the tree. A delay buffer adds at most
 # CTS_DELAY_STEP ps and CTS_DELAY_PER_LOAD ps for each further register that it drives, and
@@ -78,7 +81,7 @@ export CTS_SRAM_BUFFER         = BUFx12f_ASAP7_75t_SL
 export CTS_SRAM_BUFFER_DELAY   = 55
 export CTS_SRAM_LEAD           = 30
 
-export HOLD_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN       = 15
 export CTS_SETUP_SLACK_MARGIN  = 10
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/cts_repair.tcl
