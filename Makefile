@@ -147,6 +147,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# MATCHER HIT RATES
+# Share of the workload's blocks whose vector is the offset by which the flash frame was moved,
+# by block class, from the reference model.
+.PHONY: matcher-rates
+matcher-rates:
+	python3 model/matcher_hit_rates.py
+
 # LAYOUT PICTURE
 # runs/placed.png is drawn from the placed database by scripts/layout_picture.py.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef

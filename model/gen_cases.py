@@ -34,6 +34,7 @@ class Case:
         self.steps = []
         self.stream = StreamModel()
         self.notes = []
+        self.records = {}
 
     def table_set(self, tables):
         self.table_sets.append(tables.copy())
@@ -193,6 +194,12 @@ def sensor_frame(rng, signal, read_noise=2.0, shot_gain=0.25):
 
 SCENE_MARGIN = 2
 
+# Block classes of an image-like pair, judged on the noise-free signals. A block takes the last
+# class in the list whose condition it meets.
+BLOCK_CLASSES = ["plain textured", "in cast shadow", "dark", "shadow edge", "glint", "partly saturated"]
+DARK_DN = 32                # mean ambient signal of the block below this
+GLINT_SHARE = 0.1           # a glint adds more than this share to the flash signal of a pixel
+
 
 def scene_reflectance(rng, height, width):
     rows = np.arange(height)[:, None]
@@ -214,10 +221,35 @@ def scene_reflectance(rng, height, width):
     return np.clip(reflectance, 0.03, 1.0)
 
 
+def block_classes(ambient_signal, flash_signal, glint_signal, shadowed):
+    """Index into BLOCK_CLASSES of every 8x8 block, shape (bands, 96), from signals that lie on the
+    ambient frame's pixels."""
+    height = ambient_signal.shape[0]
+    bands = (height + 7) // 8
+    rows = model.clamp_rows(np.arange(bands * 8), height)
+
+    def by_block(signal):
+        blocks = signal[rows].reshape(bands, 8, model.BLOCKS_PER_BAND, 8).swapaxes(1, 2)
+        return blocks.reshape(bands, model.BLOCKS_PER_BAND, 64)
+
+    shadow_share = by_block(shadowed.astype(float)).mean(axis=2)
+    conditions = [
+        shadow_share == 1.0,
+        by_block(ambient_signal).mean(axis=2) < DARK_DN,
+        (shadow_share > 0.0) & (shadow_share < 1.0),
+        (by_block(glint_signal) > GLINT_SHARE * by_block(flash_signal - glint_signal)).any(axis=2),
+        (by_block(flash_signal) > model.PIXEL_MAX).any(axis=2),
+    ]
+    classes = np.zeros((bands, model.BLOCKS_PER_BAND), dtype=np.int64)
+    for index, condition in enumerate(conditions, 1):
+        classes[condition] = index
+    return classes
+
+
 def capture_pair(rng, height, shifts):
     """Ambient and flash captures of one scene. The flash adds a light that falls off across the
     stripe, a cast shadow and glints, and sees the scene moved by shifts[region][band // 2] in
-    regions of 96 columns. Returns both frames and the moved offset of every block."""
+    regions of 96 columns. Returns both frames, the moved offset of every block and its class."""
     scene_height = height + 2 * SCENE_MARGIN
     scene_width = WIDTH + 2 * SCENE_MARGIN
     reflectance = scene_reflectance(rng, scene_height, scene_width)
@@ -231,12 +263,14 @@ def capture_pair(rng, height, shifts):
     flash_light = np.where(cast_shadow, 0.05 * flash_light, flash_light)
     ambient_signal = reflectance * ambient_light
     flash_signal = reflectance * (ambient_light + flash_light)
+    glint_signal = np.zeros_like(flash_signal)
     for _ in range(20):
         centre_row = rng.uniform(0, scene_height)
         centre_column = rng.uniform(0, scene_width)
         radius = rng.uniform(2.0, 5.0)
         glint = np.exp(-((rows - centre_row) ** 2 + (columns - centre_column) ** 2) / (2 * radius * radius))
         flash_signal = flash_signal + 1000.0 * glint
+        glint_signal = glint_signal + 1000.0 * glint
 
     # Local motion between the two exposures
     bands = (height + 7) // 8
@@ -255,7 +289,11 @@ def capture_pair(rng, height, shifts):
     visible = (slice(SCENE_MARGIN, SCENE_MARGIN + height), slice(SCENE_MARGIN, SCENE_MARGIN + WIDTH))
     ambient = sensor_frame(rng, ambient_signal[visible])
     flash = sensor_frame(rng, flash_signal[flash_rows, flash_columns])
-    return ambient, flash, block_dx, block_dy
+
+    # The flash signal at the moved offset is the same scene point as the ambient pixel.
+    classes = block_classes(ambient_signal[visible], flash_signal[visible], glint_signal[visible],
+                            cast_shadow[visible])
+    return ambient, flash, block_dx, block_dy, classes
 
 
 def neighbour_difference(frame):
@@ -316,8 +354,9 @@ def sustained_case(name, ambient, flash, rng, tables):
 def case_workload(rng):
     shifts = [[(-2, -1), (0, 0)], [(-1, 0), (1, 1)], [(0, 1), (2, 0)], [(1, 1), (0, -1)],
               [(2, 0), (-1, -2)], [(1, -2), (1, 0)], [(0, 0), (-2, 2)], [(-1, 2), (2, 2)]]
-    ambient, flash, block_dx, block_dy = capture_pair(rng, WORKLOAD_LINES, shifts)
+    ambient, flash, block_dx, block_dy, classes = capture_pair(rng, WORKLOAD_LINES, shifts)
     case = sustained_case("workload", ambient, flash, rng, typical_tables(WORKLOAD_LINES))
+    case.records.update(ambient=ambient, flash=flash, block_dx=block_dx, block_dy=block_dy, block_class=classes)
 
     statistics = case.stream.stripes[0].statistics
     vector_dx, vector_dy = statistics["vectors"]
@@ -791,6 +830,11 @@ def case_frame_late_row(rng):
 CASES = [case_workload_random, case_idle, case_alternating, case_heights, case_backpressure, case_framing,
          case_resets, case_reset_min, case_ahb, case_tables, case_workload, case_frame_late_row,
          case_recovery]
+SEED_BASE = 1000
+
+
+def case_seed(make):
+    return SEED_BASE + CASES.index(make)
 
 
 def main():
@@ -798,8 +842,8 @@ def main():
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.out)
-    for index, make in enumerate(CASES):
-        case = make(np.random.default_rng(1000 + index))
+    for make in CASES:
+        case = make(np.random.default_rng(case_seed(make)))
         case.write(root)
         print(case.summary())
     return 0
