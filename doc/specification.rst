@@ -82,6 +82,79 @@ and a remaining tie to the offset that comes first in raster order of ``(dy, dx)
 ``dy`` from -2 upwards and then ``dx`` from -2 upwards. SAD values fit 16 bits (at most
 64 x 1023).
 
+Known limitation
+^^^^^^^^^^^^^^^^
+
+The SAD compares raw flash pixels with raw ambient pixels, as the Statement of Work defines the
+matcher (section Function). A flash capture is brighter than the ambient one by a gain ``g``
+that changes with the flash light and the surface, so at the true offset every pixel of a block
+differs by about ``(g - 1) A``. A nearby flash window that is darker than the true one then
+often gives a smaller SAD, and the vector points at it. Where the gain is not uniform inside the
+block (a glint, the edge of a cast shadow, saturated flash pixels) or the block is dark enough
+for noise to dominate, one gain for the whole block would not remove the error either (design
+review, DR-20).
+
+We measured the effect with ``make matcher-rates`` (``model/matcher_hit_rates.py``). It builds
+the ``workload`` case of ``model/gen_cases.py`` (seed 1010, one stripe of 32 lines, 384 blocks),
+takes the vectors of the reference model and compares them with the offset by which the
+generator moved the flash frame. The generator records a class for every block from its
+noise-free signals, and a block takes the last class in the table whose rule it meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rule
+     - blocks
+     - vector at the moved offset
+     - median gain
+   * - plain textured
+     - none of the rules below
+     - 241
+     - 8 (3.3%)
+     - 1.94
+   * - in cast shadow
+     - every pixel in the cast shadow of the flash
+     - 7
+     - 4 (57.1%)
+     - 1.07
+   * - dark
+     - mean ambient signal below 32 DN
+     - 6
+     - 2 (33.3%)
+     - 1.86
+   * - shadow edge
+     - some pixels in the cast shadow, not all
+     - 6
+     - 1 (16.7%)
+     - 1.48
+   * - glint
+     - a glint adds more than 10% to the flash signal of a pixel
+     - 83
+     - 9 (10.8%)
+     - 2.22
+   * - partly saturated
+     - flash signal above 1023 DN at a pixel
+     - 41
+     - 0 (0%)
+     - 2.96
+   * - all
+     -
+     - 384
+     - 24 (6.2%)
+     - 1.98
+
+The gain is the mean of the flash window at the moved offset over the mean of the ambient
+block. In all 360 missed blocks the chosen flash window is darker than the one at the moved
+offset. Only blocks inside the cast shadow, where the flash adds almost no light, have a gain
+near one, and they are the only class that is found in most cases. The dark, shadow-edge and
+cast-shadow classes hold fewer than ten blocks each in this stripe, so their shares are rough.
+
+The RTL follows the reference model bit for bit whichever vector wins, so this limits image
+quality and is not a functional fault. Its effect on the output image has not been measured.
+The matcher stays plain SAD in release 1.0. The correction proposed in DR-20 (a gain taken from
+finished neighbouring blocks, truncated differences and a confidence rule) is not built.
+
 Windows
 ~~~~~~~
 
