@@ -572,6 +572,15 @@ The toggle counts behind this are in the power stimuli record in runs/. Which ru
 cell power is settled by the gate-level figures. If the image-like stripe draws more, the IR
 window no longer covers the worst case and must be changed.
 
+The SRAM power in the IR run is the macro Liberty's own. It gives 1.345 pJ for each clock edge
+and 128.9 uW of leakage, about 3.2 mW a macro at 1.125 GHz. In run 06b the fifteen macros drew
+47.4 mW of the 92.9 mW in the random-pixel window (sign-off run record in runs/), 3.16 mW each.
+That is above the 1.5 mW a macro that the Statement of Work assumes (section Targets). Sign-off
+adds no macro power of its own, since that would count the clock energy of the Liberty twice
+(design review, DR-13), so the IR figure is conservative for the SRAMs. The Liberty charges the clock energy on
+every edge with ``ce_in`` high or low, so the disabled slots (see Line buffers) save nothing in
+this figure. The view is typical only (0.7 V, 25 C), so the SRAM power is an estimate.
+
 Resets
 ------
 
@@ -707,6 +716,83 @@ Clock insertion
 
 Cell count
    The plan estimated 58,500 cells at 13 lanes and 50,500 at 9. Trial synthesis at 13 lanes
-   gave 95,145 logic cells (buffers and ties aside), so the design is built with 9 lanes, which
-   come nearer 50,000 (see the trial synthesis record in runs/). At 9 lanes a pixel takes
-   three cycles.
+   gave 95,145 logic cells (buffers and ties aside), and the design is built with 9 lanes (see
+   the trial synthesis record in runs/). At 9 lanes a pixel takes three cycles. The synthesis
+   of the frozen RTL at 9 lanes has 84,517 logic cells and 7,752 buffers and ties, 92,269 cells
+   besides the 15 SRAMs. That is about 1.7 times the 50,000 cells of the Statement of Work and
+   of the plan's estimate. The counts by unit below come from the hierarchical netlist of that
+   synthesis (``1_2_yosys.v``, from which the outline was sized) through
+   ``scripts/count_cells.py`` on the Yosys statistics of the same run. Counting the cell
+   instances of each unit's modules in the netlist gives the same figures.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - unit
+        - instance
+        - logic cells
+        - buffers and ties
+        - logic cells at 13 lanes (trial)
+      * - tap lanes
+        - ``u_tap_lanes``
+        - 26,011
+        - 1,847
+        - 36,789
+      * - block matcher and vectors
+        - ``u_block_matcher``
+        - 25,599
+        - 1,373
+        - 25,110
+      * - window unit
+        - ``u_window_unit``
+        - 15,103
+        - 2,559
+        - 15,136
+      * - line buffers
+        - ``u_line_buffers``
+        - 4,670
+        - 152
+        - 4,665
+      * - divide, blend
+        - ``u_divide_blend``
+        - 4,469
+        - 193
+        - 4,775
+      * - AHB slave
+        - ``u_ahb_regs``
+        - 3,737
+        - 457
+        - 3,760
+      * - table copy
+        - ``u_table_copy``
+        - 3,094
+        - 1,060
+        - 3,092
+      * - stream input
+        - ``u_stream_in``
+        - 923
+        - 46
+        - 918
+      * - stream output
+        - ``u_stream_out``
+        - 905
+        - 55
+        - 894
+      * - reset synchroniser
+        - ``u_reset_sync``
+        - 6
+        - 1
+        - 6
+      * - top level
+        - ``rukbat_nr``
+        - 0
+        - 9
+        - 0
+      * - total
+        -
+        - 84,517
+        - 7,752
+        - 95,145
+
+   The final database of run 06b holds 101,295 cells, after scan stitching, the clock tree,
+   hold buffers and repair (own checks record in runs/).
