@@ -5,7 +5,8 @@ The plan was reviewed before design work against the Statement of Work alone. Ea
 below came with a failing case, and the plan was changed to fix it. The last column names the
 testbench run or flow run that covers the finding; "open" means that the run does not exist yet
 or has not passed. Every testbench run named here passes in ``make ci``. Runs are recorded in
-runs/.
+runs/. DR-20 comes from a later review of the routed design, which read the block matcher
+against the image-like workload.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ runs/.
        each macro twice.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
-     - the IR run's notes: open
+     - sign-off ir on run 06b, 1.31% with the Liberty's 3.16 mW a macro (specification, Power)
    * - DR-14
      - high
      - Ambient loses the ``tuser`` beat of stripe ``k+1``. Flash is held at its ``tuser`` beat
@@ -185,3 +186,25 @@ runs/.
        working copy and sets STRIPE_DONE.
      - bench run ``test=recovery`` (ENABLE cleared at output line 1, ``hresetn`` alone at line
        2) and ``test=ahb``
+   * - DR-20
+     - high (function)
+     - Plain SAD against a brighter flash frame finds the moved offset in 6% of the workload's
+       blocks, because the darkest candidate wins. A gain for each block (flash window at
+       ``(0, 0)`` over the ambient block) fails wherever the flash-to-ambient ratio is not
+       uniform inside the block. A glint of radius 3 (peak 1000) in a block at ``A`` = 180,
+       ``F`` = 369 gives a gain of 5.0 instead of 2.05, every pixel then differs by about +530
+       DN, and the brightest candidate wins. A block 25% in cast shadow (ratio 1.05 against
+       1.95) gives 1.74, and the least shadowed candidate wins. A block whose ambient sum is 0,
+       or whose mean is 4 DN, gives the darkest candidate or noise.
+     - Proposed, not built. The gain comes from finished neighbouring blocks (median of blocks
+       ``k-2`` to ``k-4``, seeded from the band above), summed only over pixels below
+       SPECULAR_THR, at or above SHADOW_THR and not saturated, and taken in the ``dy = 0``
+       steps, so it needs no extra reads or latency. Absolute differences are truncated at a
+       programmable limit of about 64 DN. The vector is ``(0, 0)`` when the block's texture, or
+       the margin of the best SAD below SAD(0, 0), is under a noise threshold. The ambient rows
+       are scaled in a pipeline stage of their own, off the path of the 40 differences.
+     - open, not built in release 1.0. The limitation is measured by ``make matcher-rates``
+       (specification, Known limitation), with hit rates by block class from the case
+       generator's own record. The fix also needs held-out cases of other kinds (flash gain
+       that depends on depth, ambient mean at or below 10 DN, saturated highlights), with the
+       thresholds fixed before those cases are generated.
