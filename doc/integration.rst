@@ -1,0 +1,433 @@
+Rukbat-NR integration notes
+===========================
+
+Rukbat-NR (``rukbat_nr``) is one flat hard block in ASAP7, 264.816 um wide and 165.510 um high,
+with fifteen 256x64 SRAMs inside. Its core runs at 1.125 GHz on ``core_clk`` and its AHB-Lite
+register slave at 400 MHz on ``hclk``. The ambient and flash streams enter on the west edge and
+the output stream leaves on the east edge, the AHB-Lite port and ``irq`` sit on the north edge,
+and the clock, reset, scan and test pins sit on the south edge. These notes are for the
+engineer who places the block in its parent. The function is in the Rukbat-NR specification and
+what is seen at the ports and registers in the Rukbat-NR interface.
+
+Outline and layers
+------------------
+
+The die is fixed at RTL freeze and the core sits 2.16 um inside it on every side. The block is
+designed for placement in R0, with the streams entering on the west.
+
+The block uses every metal layer of the kit:
+
+- M1 to M7 carry signals, and the router uses M2 to M7.
+- M1, M2, M5, M6 and M7 carry the rails and straps of the internal grid.
+- M8 and M9 carry the supply mesh, and the M9 straps are the supply pins.
+
+The parent must therefore route nothing over the block, on any layer from M1 to M9. The
+abstract is written with every occupied layer blocked over the whole die. Signal pins are
+reached at the die edge on their own layer, M4 on the west and east edges and M5 on the north
+and south edges.
+
+Pins
+----
+
+``flow/floorplan.py`` places the pins. On each edge the ports of that edge are sorted by name
+and bit, spread evenly over the span in the table and snapped to the 0.048 um track grid. Each
+pin is 0.192 um long and 0.024 um wide at the die edge. The one exception is ``core_clk``, which
+enters the south edge in the channel between ambient SRAMs 4 and 5, nearest the middle of the
+edge, so that its trunk climbs straight into the logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order along the edge
+     - span by the generator's rule
+   * - west
+     - M4
+     - 136
+     - south to north: ``amb_tdata[0..63]``, ``amb_tlast``, ``amb_tready``, ``amb_tuser``,
+       ``amb_tvalid``, then the same for ``flash_``
+     - y from 46.16 to 119.32 um, the logic band between the SRAM rows less 2 um at each end
+   * - east
+     - M4
+     - 68
+     - south to north: ``out_tdata[0..63]``, ``out_tlast``, ``out_tready``, ``out_tuser``,
+       ``out_tvalid``
+     - y from 46.16 to 119.32 um
+   * - north
+     - M5
+     - 89
+     - west to east: ``haddr``, ``hclk``, ``hrdata``, ``hready``, ``hreadyout``, ``hresetn``,
+       ``hresp``, ``hsel``, ``hsize``, ``htrans``, ``hwdata``, ``hwrite``, ``irq``
+     - x from 202.016 to 260.656 um, east of the flash SRAM row
+   * - south
+     - M5
+     - 20
+     - ``core_clk`` alone, then west to east: ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[0..7]``, ``scan_out[0..7]``
+     - ``core_clk`` near x = 121.8 um, the rest from 177.284 to 260.656 um, east of the
+       ambient SRAM row
+
+The figures of the next table are filled in from the pin placement of the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - first pin and position (um)
+     - last pin and position (um)
+     - pitch (um)
+   * - west
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+   * - east
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+   * - north
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+   * - south, ``core_clk``
+     - *from the final run*
+     -
+     -
+   * - south, other pins
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+
+Port budgets
+------------
+
+Budgets are the outside delays of ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
+the sign-off configuration (``signoff/rukbat_nr.toml`` and its limits) holds as port budgets.
+Every minimum delay is 0. The delays count from the mean clock arrival at the block's
+registers, not from the clock pin, so the parent clocks its own port registers at the block's
+mean insertion (see Clocks). The block's own port registers sit close to that mean (17.4 ps of
+port skew in run 06b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay in func
+     - outside delay in shift
+   * - ``amb_tvalid``, ``amb_tdata``, ``amb_tlast``, ``amb_tuser`` and the same ``flash_`` ports
+       (in)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``amb_tready``, ``flash_tready`` (out)
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``out_tvalid``, ``out_tdata``, ``out_tlast``, ``out_tuser`` (out)
+     - ``core_clk``
+     - 310 ps
+     - 400 ps
+   * - ``out_tready`` (in)
+     - ``core_clk``
+     - 310 ps
+     - 400 ps
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready`` (in)
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq`` (out)
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - ``core_clk``
+     - 444 ps
+     - 4 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 1.25 ns
+     - 4 ns
+   * - ``core_rst_n`` (in)
+     - none
+     - asynchronous, path inside bounded at 889 ps, no hold check
+     - asynchronous, path inside bounded at 10 ns, no hold check
+   * - ``scan_en``, ``test_mode`` (in)
+     - none
+     - held at 0
+     - held at 1
+
+In shift the tester holds the functional ports still, and they keep a budget only so that every
+endpoint stays timed. The block drives ``amb_tready``, ``flash_tready``, every output-stream
+signal and ``irq`` from flops.
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it, clock pins included, and every
+output with a 5 fF load. The parent's driver at an input must be at least that strong, and the
+wire and pins on an output must stay within 5 fF. The timing models are written with no input
+driver, so the parent times its own driver against the pin capacitance in the model.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - relation
+   * - ``core_clk``
+     - south
+     - 889 ps
+     - 10 ns
+     - asynchronous to ``hclk``
+   * - ``hclk``
+     - north
+     - 2.5 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+The two clocks need no phase relation. Every crossing between them is inside the block and ends
+on a two-flop synchroniser or on table data held still by the copy handshake. The constraints
+carry 27 ps of setup and 8 ps of hold uncertainty on both clocks in both modes.
+
+Each clock has its own tree inside the block. Six root gates sit on ``core_clk``, and the SRAM
+clock pins are clocked about 30 ps ahead of their port registers. The timing models carry the
+tree with zero source latency, so the parent balances its own tree to the block's insertion. The
+figures below come from ``make clock-report`` on the extracted final database. Run 06b is given
+beside the final run for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - run 06b insertion (ps)
+     - run 06b mean (ps)
+     - run 06b skew (ps)
+     - final run insertion, mean and skew (ps)
+   * - ``core_clk``, SS
+     - 282.7 to 351.9
+     - 327.2
+     - 69.2
+     - *from the final run*
+   * - ``core_clk``, FF
+     - 192.7 to 236.3
+     - 220.9
+     - 43.6
+     - *from the final run*
+   * - ``hclk``, SS
+     - 208.4 to 226.3
+     - 216.7
+     - 17.9
+     - *from the final run*
+   * - ``hclk``, FF
+     - 128.4 to 150.2
+     - 136.4
+     - 21.8
+     - *from the final run*
+
+The specification limits skew to 80 ps and insertion to 350 ps. Run 06b misses the insertion
+limit by 1.9 ps at SS on a leaf of the block matcher (see Open items).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+     - minimum low time
+   * - ``core_rst_n``
+     - asynchronously, active low
+     - through a two-flop synchroniser on ``core_clk``
+     - 10 ns
+   * - ``hresetn``
+     - synchronously to ``hclk``, active low
+     - synchronously to ``hclk``, as AMBA defines it
+     - 2 ``hclk`` cycles (5 ns)
+
+The two resets need no order. Either can be asserted alone, in mid-traffic, or together with
+the other, and the specification (section Resets) states what each does alone. The minimum
+lengths assume that both clocks run during the reset, because each domain must sample the
+other's reset state.
+
+- After ``core_rst_n`` rises, both ``tready`` and ``out_tvalid`` stay low until two cycles after
+  the synchronised reset ends. The registers and tables on ``hclk`` keep their values, the input
+  stays disarmed until the driver re-arms it (specification, Framing errors), and the next
+  stripe waits for CTRL.COMMIT.
+- After ``hresetn`` rises, the slave serves a transfer in the first ``hclk`` cycle.
+
+At power-on we assert both resets with both clocks running, release them in either order, write
+the tables, set CTRL.COMMIT and CTRL.ENABLE, and then start both streams at a stripe start.
+
+Modes and scan shift
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 889 ps, ``hclk`` 2.5 ns
+   * - shift
+     - 1
+     - 1
+     - both at 10 ns (100 MHz) from the tester
+
+``test_mode`` is tied low in the application. In test it only bypasses the reset synchroniser,
+so ``core_rst_n`` reaches the core flops directly. ``scan_en`` selects the scan input of every
+scan flop and opens every clock gate through its test enable. Both are timed as constants in
+each mode, so they change only while both clocks are stopped.
+
+To enter scan shift:
+
+1. Stop the streams and the AHB-Lite traffic, and stop both clocks.
+2. Set ``test_mode`` and ``scan_en`` to 1. Hold ``core_rst_n`` and ``hresetn`` high.
+3. Clock ``core_clk`` to shift chains 0 to 6 and ``hclk`` to shift chain 7, each at up to
+   100 MHz. The tester drives ``scan_in`` and strobes ``scan_out`` with 4 ns on each side.
+
+To return to function, stop both clocks, set ``scan_en`` and ``test_mode`` to 0 and apply both
+resets, because the chains leave no functional state behind.
+
+Capture (``scan_en`` low with ``test_mode`` high) is not one of the two modes, and no
+constraint set times it.
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` builds 8 chains, and ``scripts/scan_shift`` flushes a random pattern
+through every chain of the final netlist. No chain crosses a clock domain, and the 22
+synchroniser flops are on no chain. The core flops are cut into seven strips of equal count
+from west to east, and each chain climbs the west half of its strip and returns down the east
+half, so both of its ends lie on the south edge. The lengths follow from the flop count of the
+frozen netlist and were confirmed on run 06b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - in
+     - out
+     - ``scan_out`` after the last flop
+   * - 0 to 5
+     - ``core_clk``
+     - 2,184 each
+     - ``scan_in[0..5]``
+     - ``scan_out[0..5]``
+     - the bit shifted in
+   * - 6
+     - ``core_clk``
+     - 2,185
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - its complement
+   * - 7
+     - ``hclk``
+     - 788
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - the bit shifted in
+
+The scan flops have only an inverted output, so every flop inverts the chain, and a chain of odd
+length returns the complement of what entered it. A full load takes 2,185 ``core_clk`` cycles and
+788 ``hclk`` cycles. The stitcher writes the position and polarity of every flop to
+``scan_chains.txt`` among the flow results. The shift check shifts each clock alone while the
+other stands still. Shifting both at once is allowed by the shift constraints but has not been
+simulated.
+
+Supply
+------
+
+The supply pins are the M9 straps of the mesh in ``flow/pdn.tcl``. They run north to south,
+1.6 um wide, with VDD and VSS alternating 10 um apart, so each net repeats every 20 um. The M8
+straps below them run east to west on the same pitch. The block has one voltage domain and no
+supply pin on any other layer. The figures of the next table are filled in from the abstract of
+the final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - first strap x (um)
+     - last strap x (um)
+     - y extent (um)
+   * - VDD
+     - M9
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+   * - VSS
+     - M9
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+     - *from the final run*
+
+Run 06b drew 92.9 mW at TT in the random-pixel window of the workload run, 45.5 mW in the cells
+and 47.4 mW in the SRAMs. The SRAM figure is the Liberty's own and rests on a typical-only view,
+so it is an estimate (specification, Power). With the M9 straps held at the supply, the static
+drop inside the block is 1.31% (9.2 mV). The specification allows 3% per rail for the whole
+path, so the drop of the parent's grid up to the straps adds to the block's, and the two levels
+must share the 3%. With the run 06b figure the parent may lose at most 1.69% up to the straps.
+
+Registers
+---------
+
+The register map is in the Rukbat-NR interface, section Register map. The slave decodes
+``haddr[11:0]`` as a 4 KB window, and the parent's decoder drives ``hsel``.
+
+SRAM timing view
+----------------
+
+The SRAMs are the platform's ``fakeram_256x64`` (16.72 x 42.0 um). Its Liberty has one typical
+view (0.7 V, 25 C), which the flow and sign-off use unchanged at SS, TT and FF. To stand for the
+missing corners, both modes' constraints derate the macro's own delays by 10% (0.90 early,
+1.10 late), twice the 5% on cells and nets. An access of 218 ps is thus timed as 240 ps at SS.
+Every figure on a path that touches a macro is an estimate, among them the read paths, the
+macros' 50 ps hold at FF and the SRAM power. The timing must be run again with corner views
+before the block's timing is final.
+
+Hand-off views
+--------------
+
+``make views`` writes, from the final database:
+
+- the GDS, the abstract (LEF), the netlist and the extracted SPEF,
+- a timing model (Liberty) of the func mode at SS, TT and FF,
+- the SDC of both modes at each corner, with the reference pins of the port budgets resolved.
+
+The shift mode has constraints but no timing model. The scan chain file is not among the views.
+
+Open items
+----------
+
+- The design is not signed off. Sign-off fails on electrical (44 pins up to 50 ps over the
+  320 ps slew limit at SS in run 06b) and on the comparison of the final netlist with the RTL
+  (8 ``hrdata`` outputs, cause not found). The repair margins for the slew misses are committed
+  and have not been run.
+- The largest ``core_clk`` insertion is 351.9 ps at SS, 1.9 ps over the specification's limit.
+- The block matcher finds the moved flash offset in 6.2% of the workload's blocks
+  (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
+- The synthesis has 84,517 logic cells, about 1.7 times the 50,000 planned.
+- SRAM paths and power rest on a typical-only view (see SRAM timing view).
+- Capture with ``test_mode`` high is not a constrained mode, and both clocks shifting at once
+  has not been simulated.
+- The split of the 3% IR-drop budget between the block and the parent is not agreed.
+- The scan chain file is not among the hand-off views.
+- The pin position, clock insertion and supply strap tables above are filled in from the final
+  run.
