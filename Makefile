@@ -189,3 +189,17 @@ idle-power: $(FINAL_ODB)
 	scripts/idle_power --odb $(FINAL_ODB) --spef $(FINAL_RESULTS)/6_final.spef --out build/idle_power --threads 4
 
 own-checks: xcheck sync-skew scan-shift cell-shares idle-power
+
+# LAYOUT PICTURES
+# Cells by unit and cell density of the final database. The cell boxes are read in openroad and
+# drawn by KLayout's Python module, which the tool's own Python does not have.
+LAYOUT_CELLS := build/layout_cells.json
+
+$(LAYOUT_CELLS): $(FINAL_ODB) scripts/layout_pictures.py
+	openroad -exit -no_init -python scripts/layout_pictures.py --odb $(FINAL_ODB) --cells $@
+
+runs/placement.png: $(LAYOUT_CELLS)
+	python3 scripts/layout_pictures.py --cells $(LAYOUT_CELLS) --placement $@
+
+runs/density.png: $(LAYOUT_CELLS)
+	python3 scripts/layout_pictures.py --cells $(LAYOUT_CELLS) --density $@
