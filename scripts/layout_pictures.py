@@ -26,7 +26,7 @@ CLASSES = UNITS + [
 # The clock cells of the flow's own tree scripts and of the stock tree builder. Every one of
 # them also drives a net typed CLOCK, and the names only catch cells left without a load.
 CLOCK_NAME = re.compile(r"^core_clk_|_tree_|_leaf\d+$|^clkbuf|^clkload|^clock_delay_|_clock_(buffer|tap|delay\d+)$")
-CLOCK_MASTER = re.compile(r"^(BUF|INV|HB|ICG)")
+CLOCK_MASTER = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 
 # The resizer names each buffer it adds by its purpose and a number (place123, hold45,
 # load_slew67), and the scan stitcher gives each chain end a buffer of its own.
