@@ -60,7 +60,7 @@ route: cts
 eco: route
 	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
 	ECO_IN=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_DIR=$(FINAL_RESULTS) \
-	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
+	ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
 	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_DIR=$(FINAL_RESULTS) openroad -exit -no_init flow/eco_apply.tcl

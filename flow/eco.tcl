@@ -72,16 +72,18 @@ write_db $out/5_route.odb
 # TIMING BEFORE
 eco_extract before
 set before [eco_slacks before]
+# A database is clean when both checks keep their margins at both corners, since sign-off's
+# extraction reads hold at FF a few ps worse than this one.
 set clean 1
 foreach corner {slow fast} {
-  if {[dict get $before $corner setup] < 0 || [dict get $before $corner hold] < 0} {
+  if {[dict get $before $corner setup] < $setup_margin || [dict get $before $corner hold] < $hold_margin} {
     set clean 0
   }
 }
 set swaps [open $out/swaps.txt w]
 if {$clean} {
   close $swaps
-  puts "eco: no setup or hold miss at SS or FF, database unchanged"
+  puts "eco: setup and hold within their margins at SS and FF, database unchanged"
   exit
 }
 
