@@ -311,6 +311,11 @@ def run_report(arguments):
     if not pathlib.Path(arguments.odb).is_file():
         print(f"clock report: cannot read {arguments.odb}")
         return 2
+    # The session reads a missing SPEF without an error and times the tree with no wires at all.
+    for spef in spefs.values():
+        if not pathlib.Path(spef).is_file():
+            print(f"clock report: cannot read {spef}")
+            return 2
 
     results, failures = [], []
     with tempfile.TemporaryDirectory() as scratch:
