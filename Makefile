@@ -43,10 +43,27 @@ clock-report-cts:
 	python3 scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --rc flow/clock_wire_rc.tcl \
 		--threads $(NUM_CORES) --json $(FLOW_WORK)/reports/asap7/rukbat_nr/base/clock_report.json
 
+# The final report also writes doc/clock_report.rst with the power figures of make idle-power, and
+# writes it when a limit is missed, so that the document shows the miss. The target then fails.
+CLOCK_JSON := build/clock_report.json
+POWER_JSON := build/idle_power/idle_power.json
+
 clock-report: $(FINAL_RESULTS)/6_final.odb
+	rm -f $(CLOCK_JSON)
 	python3 scripts/clock_report.py --odb $(FINAL_RESULTS)/6_final.odb \
 		--spef $(FINAL_RESULTS)/6_final.spef $(FINAL_RESULTS)/6_final.spef \
-		--threads $(NUM_CORES) --json build/clock_report.json
+		--threads $(NUM_CORES) --json $(CLOCK_JSON); status=$$?; \
+	$(MAKE) --no-print-directory doc/clock_report.rst || status=1; \
+	exit $$status
+
+doc/clock_report.rst: $(CLOCK_JSON) $(POWER_JSON) scripts/clock_report_doc.py
+	python3 scripts/clock_report_doc.py --clock $(CLOCK_JSON) --power $(POWER_JSON) --out $@
+
+$(CLOCK_JSON):
+	@echo "CLOCK REPORT DOCUMENT FAIL: $@ does not exist, scripts/clock_report.py wrote none"; exit 1
+
+$(POWER_JSON):
+	@echo "CLOCK REPORT DOCUMENT FAIL: $@ does not exist, make idle-power must run first"; exit 1
 
 # ROUTING
 # Global route with repair, detailed route with antenna repair, and filler cells.
@@ -97,7 +114,7 @@ views: final
 # SIGN-OFF
 # The whole sign-off run and the own checks, from the final database and views. The own checks
 # run whatever the sign-off verdict, and the target fails if either does.
-signoff: views clock-report
+signoff: views
 	signoff run signoff/rukbat_nr.toml -j $(NUM_CORES); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
 	echo "signoff: sign-off exit $$status, own checks exit $$own"; \
@@ -166,8 +183,9 @@ runs/routed.png: scripts/layout_picture.py
 # OWN CHECKS
 # What sign-off does not measure: control outputs known after reset (Icarus, four-state), the reset
 # and copy runs with synchronisers that capture late, the scan chains shifted through the netlist,
-# the SLVT and hold-buffer shares, and idle against full-load power. All but xcheck and sync-skew
-# need the final database, which the flow does not build yet.
+# the SLVT and hold-buffer shares, idle against full-load power, and clock insertion and skew with
+# the SRAM clock pins. The clock report runs last because its document takes the power figures. All
+# but xcheck and sync-skew need the final database.
 FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: xcheck sync-skew scan-shift cell-shares idle-power own-checks
@@ -188,4 +206,4 @@ cell-shares: $(FINAL_ODB)
 idle-power: $(FINAL_ODB)
 	scripts/idle_power --odb $(FINAL_ODB) --spef $(FINAL_RESULTS)/6_final.spef --out build/idle_power --threads 4
 
-own-checks: xcheck sync-skew scan-shift cell-shares idle-power
+own-checks: xcheck sync-skew scan-shift cell-shares idle-power clock-report
