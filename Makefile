@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts clock-report-cts clock-report route eco final views signoff ci ci-function ci-flow scan-check-bad clean-flow
+.PHONY: synth floorplan place cts clock-report-cts clock-report worst-paths route eco final views signoff ci ci-function ci-flow scan-check-bad clean-flow
 
 # SYNTHESIS
 synth:
@@ -64,6 +64,17 @@ $(CLOCK_JSON):
 
 $(POWER_JSON):
 	@echo "CLOCK REPORT DOCUMENT FAIL: $@ does not exist, make idle-power must run first"; exit 1
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF in the func mode, on the final extraction.
+worst-paths: $(FINAL_RESULTS)/6_final.odb
+	for run in slow-max fast-min; do \
+	  WORST_CORNER=$${run%-*} WORST_CHECK=$${run#*-} WORST_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  WORST_SPEF=$(FINAL_RESULTS)/6_final.spef WORST_SDC=$(CURDIR)/constraints/func.sdc \
+	  openroad -exit -no_init -threads 4 scripts/worst_paths.tcl > build/worst_paths_$$run.log 2>&1 \
+	  || { tail -5 build/worst_paths_$$run.log; exit 1; }; \
+	  grep -A5 "^check" build/worst_paths_$$run.log; \
+	done
 
 # ROUTING
 # Global route with repair, detailed route with antenna repair, and filler cells.

@@ -69,7 +69,8 @@ edge, so that its trunk climbs straight into the logic band.
      - ``core_clk`` near x = 121.8 um, the rest from 177.284 to 260.656 um, east of the
        ambient SRAM row
 
-The figures of the next table are filled in from the pin placement of the final database.
+The pin centres below are read from the database of run 07. Pins are placed with the floorplan
+and do not move in later stages.
 
 .. list-table::
    :header-rows: 1
@@ -79,25 +80,25 @@ The figures of the next table are filled in from the pin placement of the final 
      - last pin and position (um)
      - pitch (um)
    * - west
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - ``amb_tdata[0]``, y = 46.428
+     - ``flash_tvalid``, y = 119.052
+     - 0.528, some 0.576
    * - east
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - ``out_tdata[0]``, y = 46.716
+     - ``out_tvalid``, y = 118.764
+     - 1.056, some 1.104
    * - north
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - ``haddr[0]``, x = 202.332
+     - ``irq``, x = 260.316
+     - 0.672, some 0.624
    * - south, ``core_clk``
-     - *from the final run*
+     - x = 121.836
      -
      -
    * - south, other pins
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - ``core_rst_n``, x = 179.484
+     - ``scan_out[7]``, x = 258.444
+     - 4.368 to 4.416
 
 Port budgets
 ------------
@@ -353,8 +354,7 @@ Supply
 The supply pins are the M9 straps of the mesh in ``flow/pdn.tcl``. They run north to south,
 1.6 um wide, with VDD and VSS alternating 10 um apart, so each net repeats every 20 um. The M8
 straps below them run east to west on the same pitch. The block has one voltage domain and no
-supply pin on any other layer. The figures of the next table are filled in from the abstract of
-the final run.
+supply pin on any other layer. The strap figures are read from the database of run 07 (strap centres, each 1.6 um wide).
 
 .. list-table::
    :header-rows: 1
@@ -367,16 +367,16 @@ the final run.
      - y extent (um)
    * - VDD
      - M9
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - 13
+     - 6.16
+     - 246.16
+     - 2.151 to 163.359
    * - VSS
      - M9
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
-     - *from the final run*
+     - 13
+     - 16.16
+     - 256.16
+     - 2.151 to 163.359
 
 Run 06b drew 92.9 mW at TT in the random-pixel window of the workload run, 45.5 mW in the cells
 and 47.4 mW in the SRAMs. The SRAM figure is the Liberty's own and rests on a typical-only view,

@@ -796,3 +796,51 @@ Cell count
 
    The final database of run 06b holds 101,295 cells, after scan stitching, the clock tree,
    hold buffers and repair (own checks record in runs/).
+
+   From run 07 the synthesis script maps register arrays to flops before coarse synthesis and
+   keeps registers with equal next states apart (the netlist-to-RTL comparison needs both, see
+   the run 07 record in runs/). The RTL is unchanged. That synthesis has 86,801 logic cells and
+   7,847 buffers and ties, 2.7% more logic cells than the table above. By unit (same script):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - unit
+        - logic cells, run 07
+        - buffers and ties, run 07
+      * - tap lanes
+        - 26,865
+        - 1,754
+      * - block matcher and vectors
+        - 26,680
+        - 1,590
+      * - window unit
+        - 15,535
+        - 2,530
+      * - line buffers
+        - 4,667
+        - 156
+      * - divide, blend
+        - 4,406
+        - 207
+      * - AHB slave
+        - 3,734
+        - 443
+      * - table copy
+        - 3,094
+        - 1,060
+      * - stream input
+        - 917
+        - 43
+      * - stream output
+        - 897
+        - 54
+      * - reset synchroniser
+        - 6
+        - 1
+      * - top level
+        - 0
+        - 9
+      * - total
+        - 86,801
+        - 7,847
