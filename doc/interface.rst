@@ -166,7 +166,9 @@ the beat is taken. The inputs may be up to two beats apart at the ports; each in
 own two-entry skid buffer, so ``amb_tready`` and ``flash_tready`` are independent.
 
 While the core is in reset and for two cycles after the synchronised reset ends, both
-``tready`` are low and ``out_tvalid`` is low.
+``tready`` are low and ``out_tvalid`` is low. A core reset of at least its minimum length also
+clears ``out_tlast`` and ``out_tuser``, which then stay low until the first output beat is
+offered.
 
 Register map
 ------------

@@ -728,6 +728,14 @@ def case_tables(rng):
         case.program(set_index, True)
         case.run(segment)
 
+    # Dim flash at unit weights: S_F stays below 200, so the low bits of Fc x S_A decide the
+    # quotient. Ambient never exceeds flash, so with SHADOW_THR 0 every pixel takes the ratio.
+    dim = Tables(lines, 0, 0, 1023, [3] * 25, [255] * 64)
+    flash = rng.integers(2, 6, (lines, WIDTH))
+    ambient = rng.integers(0, 3, (lines, WIDTH))
+    case.program(case.table_set(dim), True)
+    case.run(stripe_segment(case, rng, ambient, flash))
+
     totals = {}
     for stripe in case.stream.stripes:
         for key, value in stripe.statistics.items():

@@ -300,6 +300,11 @@ module rukbat_nr_tb;
     return !core_rst_n || release_edges <= 3;
   endfunction
 
+  // Any core_rst_n pulse of the minimum 10 ns spans at least this many rising edges
+  function automatic bit full_core_reset_ended();
+    return core_rst_n && release_edges == 1 && reset_length_edges >= $rtoi(10.0 / core_period_ns);
+  endfunction
+
   // STREAM SOURCES
   // Each input sends the segments pushed to it, with optional gaps, a start delay and a hold.
   int   source_segment_start [2][MAX_SEGMENTS];
@@ -421,6 +426,7 @@ module rukbat_nr_tb;
   longint      stripe_end_cycle [MAX_STRIPES];
   bit          held_valid = 0;
   logic [65:0] held_beat = '0;
+  bit          markers_cleared = 0;          // a core reset has ended and no beat has been offered since
 
   function automatic string describe_beat(logic [65:0] beat);
     return $sformatf("data %016h last %0b user %0b", beat[63:0], beat[64], beat[65]);
@@ -540,6 +546,15 @@ module rukbat_nr_tb;
       if (core_ports_quiet_required() && (amb_tready || flash_tready || out_tvalid)) begin
         fail($sformatf("core in reset or just out of it (edge %0d after release) but amb_tready %0b flash_tready %0b out_tvalid %0b",
                        release_edges, amb_tready, flash_tready, out_tvalid));
+      end
+      if (!core_rst_n || out_tvalid) begin
+        markers_cleared = 0;
+      end else if (full_core_reset_ended()) begin
+        markers_cleared = 1;
+      end
+      if (markers_cleared && (out_tlast || out_tuser)) begin
+        fail($sformatf("out_tlast %0b out_tuser %0b after a core reset, before any output beat", out_tlast, out_tuser));
+        markers_cleared = 0;
       end
       if (held_valid && !core_reset_near()
           && (!out_tvalid || {out_tuser, out_tlast, out_tdata} != held_beat)) begin
@@ -962,9 +977,23 @@ module rukbat_nr_tb;
   // cleared, STATUS.DISARMED awaited, then ENABLE set again, with COMMIT if the step asks for it
   task automatic rearm();
     bit commit;
+    logic [31:0] ctrl;
+    logic [31:0] status;
     commit = step_argument(step_index) != 0;
     expect_step(STEP_REARM, int'(commit));
     wait_sources(stripe_budget(16));
+
+    // While ENABLE has stayed set the input must still be disarmed, past the status lag of a
+    // reset that has just ended. A fabric reset clears ENABLE, and the core may then re-arm.
+    ahb_read(ADDRESS_CTRL, ctrl);
+    if (ctrl[0]) begin
+      repeat (8) @(negedge hclk);
+      ahb_read(ADDRESS_STATUS, status);
+      if ((status & STATUS_DISARMED) == 0) begin
+        fail($sformatf("STATUS 0x%0h before the re-arm with ENABLE still set, expected DISARMED", status));
+      end
+    end
+
     ctrl_enable = 1;
     ahb_write(ADDRESS_CTRL, 32'h0);
     poll_register(ADDRESS_STATUS, STATUS_DISARMED, 0, 4000, "input re-armed after ENABLE was cleared");
