@@ -60,14 +60,13 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # clocked well ahead of the mean register.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$core 0 [get_ports scan_en]
-  set_input_delay {*}$fabric 0 -add_delay [get_ports scan_en]
 
-  # The free scan_en reaches the hclk chain's scan enables as a core_clk input as well. Timed
-  # across the asynchronous clocks, those paths missed by 55 ps, and repair_timing after global
-  # route removed buffers from the scan enable tree for them, which left 84 SE pins at 439 ps of
-  # slew in run 07. scan_en is static in both modes, so the hclk scan enables are timed against
-  # hclk only.
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  # The free scan_en reaches the hclk chain's scan enables as a core_clk input. Timed across the
+  # asynchronous clocks, those paths missed by 55 ps, and repair_timing after global route
+  # removed buffers from the scan enable tree for them, which left 84 SE pins at 439 ps of slew
+  # in run 07. scan_en is static in both modes, so its paths to hclk registers are not timed
+  # in the flow.
+  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # Chains 0 to 6 are on core_clk and chain 7 on hclk.

@@ -24,6 +24,10 @@ foreach {corner tag} {slow SS fast FF} {
 
 # DESIGN AND CONSTRAINTS
 read_db $::env(ECO_IN)
+# Timing is read as sign-off reads it, with scan_en held low. Left free, as the flow leaves it,
+# scan_en reaches 16,000 scan enables through its tree, and slower flops for hold read as setup
+# misses there that no mode has.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
@@ -124,7 +128,11 @@ proc eco_swap {check corner margin direction passes} {
     set changed 0
     foreach name [dict keys $names] {
       set inst [get_cells $name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} [get_property $inst ref_name]]} {
+      # Scan links run from a flop to the next one's SI through one buffer or none, and run 07
+      # left a hold miss of 0.9 ps at FF on such a link with its buffer already at R. The flops
+      # themselves may then take a slower flavour for hold, never for setup.
+      set master [get_property $inst ref_name]
+      if {[regexp {^(DFF|ICG|DHL|DLL|fakeram)} $master] || ($direction > 0 && [string match SDF* $master])} {
         continue
       }
       # A faster gate shortens its hold paths and a slower one lengthens its setup paths, so a

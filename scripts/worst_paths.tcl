@@ -25,7 +25,7 @@ read_spef $::env(WORST_SPEF)
 set_propagated_clock [all_clocks]
 
 # PATHS
-# Logic levels count the cells between the start and end registers, buffers included.
+# Logic levels count the cells after the start register, buffers included.
 set paths [find_timing_paths -path_delay $::env(WORST_CHECK) -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 if {[llength $paths] == 0} {
   error "no timing paths found"
@@ -46,7 +46,7 @@ foreach path $paths {
     }
     set previous $arrival
   }
-  set levels [expr {max([llength $cells] - 1, 0)}]
+  set levels [llength $cells]
   set largest [lrange [lsort -real -decreasing -index 0 $stages] 0 2]
   set text [join [lmap stage $largest {format "%.1f %s" [lindex $stage 0] [lindex $stage 1]}] ", "]
   puts [format "%-8s %-62s %-62s %8.1f %6d  %s" $::env(WORST_CHECK) \
