@@ -89,6 +89,17 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 14,621
      - ``run06_frozen.rst``
+   * - 07
+     - 623f01e, frozen RTL, flow of 6a10d08
+     - final database and GDS, SIGNOFF PASS
+     - +26.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 15,255
+     - ``run07_closure.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
-drawn by ``make runs/placed.png``, and ``routed.png`` is run 06b, drawn by ``make runs/routed.png``.
+drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
+``density.png`` are run 07, drawn by ``make runs/placement.png runs/density.png``.
