@@ -347,9 +347,13 @@ The rows were removed and the run started again.
 The own checks ran on the same final database: the four-state simulation (XCHECK PASS), the
 late-capturing synchroniser runs (SYNC SKEW PASS), the scan flush through every chain (SCAN
 SHIFT PASS) and the cell shares (CELL SHARES PASS: 23.72% SLVT, hold buffers 6.39% of the cell
-area). The idle-power check stopped once: its Verilator build ran past its 1,800 s limit
-while it shared the machine with sign-off's gate-level builds (IDLE POWER FAIL), and it ran again
-alone; its result is recorded below when it has finished.
+area). The idle-power check did not complete. Its first run was stopped with the first sign-off
+attempt, and three more ended on the script's 1,800 s limit for the Verilator build of the final
+netlist (IDLE POWER FAIL): two beside sign-off's and CI's gate-level builds, and the last with 8
+build jobs, beside the end of the CI run. One translation unit of 99 MB
+(``Vrukbat_nr_tb___024root__0.cpp``) was still compiling after 24 minutes with 8.8 GB. Idle power
+is not measured on run 07 and stands in signoff/pending (run 06b: 3.9%). The clock report
+document, which takes its power figures from that check, is not written either.
 
 Pictures
 --------
