@@ -347,7 +347,10 @@ The rows were removed and the run started again.
 The own checks ran on the same final database: the four-state simulation (XCHECK PASS), the
 late-capturing synchroniser runs (SYNC SKEW PASS), the scan flush through every chain (SCAN
 SHIFT PASS) and the cell shares (CELL SHARES PASS: 23.72% SLVT, hold buffers 6.39% of the cell
-area). The idle-power check did not complete. Its first run was stopped with the first sign-off
+area). ``make views`` wrote the hand-off views from the same database (Liberty at SS, TT and FF, the SDC
+of each mode at each corner, one session each, the LEF abstract, GDS, netlist and SPEF).
+
+The idle-power check did not complete. Its first run was stopped with the first sign-off
 attempt, and three more ended on the script's 1,800 s limit for the Verilator build of the final
 netlist (IDLE POWER FAIL): two beside sign-off's and CI's gate-level builds, and the last with 8
 build jobs, beside the end of the CI run. One translation unit of 99 MB
