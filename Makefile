@@ -128,8 +128,31 @@ views: final
 signoff: views
 	signoff run signoff/rukbat_nr.toml -j $(NUM_CORES); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
-	echo "signoff: sign-off exit $$status, own checks exit $$own"; \
-	test $$status -eq 0 -a $$own -eq 0
+	$(MAKE) --no-print-directory release; release=$$?; \
+	echo "signoff: sign-off exit $$status, own checks exit $$own, release folder exit $$release"; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$release -eq 0
+
+# RELEASE FOLDER
+# The hand-off views of make views, the parasitics of each corner as sign-off extracted and read
+# them (max RC at SS, typical at TT, min RC at FF), and the clock report, with their SHA-256.
+RELEASE := $(CURDIR)/build/release
+SIGNOFF_PARASITICS := build/signoff/rukbat_nr/parasitics
+
+.PHONY: release
+release:
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	for view in rukbat_nr.gds rukbat_nr.v rukbat_nr.lef rukbat_nr_slow.lib rukbat_nr_typical.lib rukbat_nr_fast.lib \
+	            rukbat_nr_func_slow.sdc rukbat_nr_func_typical.sdc rukbat_nr_func_fast.sdc \
+	            rukbat_nr_shift_slow.sdc rukbat_nr_shift_typical.sdc rukbat_nr_shift_fast.sdc; do \
+	  test -s $(VIEWS)/$$view || { echo "RELEASE FAIL: $(VIEWS)/$$view is missing"; exit 1; }; \
+	  cp $(VIEWS)/$$view $(RELEASE)/; \
+	done
+	count=0; for spef in $(SIGNOFF_PARASITICS)/*.spef; do \
+	  test -s $$spef || continue; cp $$spef $(RELEASE)/rukbat_nr_$$(basename $$spef); count=$$((count + 1)); \
+	done; test $$count -ge 3 || { echo "RELEASE FAIL: $$count SPEF files in $(SIGNOFF_PARASITICS), one per corner expected"; exit 1; }
+	test -s doc/clock_report.rst || { echo "RELEASE FAIL: doc/clock_report.rst is missing"; exit 1; }
+	cp doc/clock_report.rst $(RELEASE)/
+	cd $(RELEASE) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # CI
 # Synthesis, floorplan and global placement, then the constraints, the floorplan and scan rules,
