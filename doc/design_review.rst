@@ -1,12 +1,18 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Statement of Work alone. Each finding
-below came with a failing case, and the plan was changed to fix it. The last column names the
-testbench run or flow run that covers the finding; "open" means that the run does not exist yet
-or has not passed. Every testbench run named here passes in ``make ci``. Runs are recorded in
-runs/. DR-20 comes from a later review of the routed design, which read the block matcher
-against the image-like workload.
+The plan was reviewed before design work against the Statement of Work alone. Each of the
+findings DR-1 to DR-19 came with a failing case, and the plan was changed to fix it. DR-20 comes
+from a later review of the routed design, which read the block matcher against the image-like
+workload. DR-21 to DR-28 are misses that sign-off, the own checks and the flow's reports
+found while runs 06b and 07 closed the frozen RTL. Each was fixed in the flow with the RTL
+unchanged, or stands open.
+
+The last column names what shows each fix: a testbench run (``test=NAME``), an own check (its
+make target), a sign-off check on a named run, or a run record. "Open" means that no such run
+exists yet or that it has not passed, and the entry says what stands open. Every testbench run
+named here passes in ``make ci``, and every sign-off check named for run 07 passed in its
+complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +30,21 @@ against the image-like workload.
        A DMA pause with ``out_tvalid`` high repeats a beat on every frozen edge.
      - Each root enable is its unit's pending work (beat waiting, rows owed, band open, pixel in
        flight, output beat held, copy open). Idle means no input valid and everything drained.
-     - bench run ``test=backpressure`` (inputs idle after the last beat, input pause with an
-       output beat held); idle power after the drain: open
+     - bench runs ``test=backpressure`` (inputs idle after the last beat, input pause with an
+       output beat held, every held beat checked unchanged until taken) and ``test=idle`` (a
+       drained stripe, then no output activity). Idle power after the drain was 3.9% of full
+       load on run 06b (``make idle-power``) and is not measured on run 07 (DR-28): open
    * - DR-2
      - high
      - Flops behind a closed root gate see no edge during a synchronous reset, so
        ``out_tvalid`` and pointers survive the reset, and control outputs stay X after power-on.
      - The synchronised core reset forces every root gate open; the minimum reset length covers
        the synchroniser, the enable flop and the ICG latch.
-     - bench run ``test=resets``; four-state Icarus run after reset: open
+     - bench runs ``test=resets`` and ``test=reset_min`` (ports quiet in every core reset,
+       ``out_tlast`` and ``out_tuser`` low after each full-length core reset until the next
+       beat). The four-state Icarus run after reset (``make xcheck``) passed with run 07's own
+       checks, and sign-off gatesim on run 07 ran every bench run on both netlists from random
+       starts
    * - DR-3
      - high
      - Band ``b`` waited for flash row ``8b+9``, which never arrives in the last band of a
@@ -47,15 +59,18 @@ against the image-like workload.
      - With a reset synchroniser on ``hresetn``, a write in the first cycle after reset
        completes OKAY with no effect.
      - ``hresetn`` is taken directly, as AMBA defines it; only the core side synchronises it.
-     - bench run ``test=resets`` (write and read in the first ``hclk`` cycle after reset)
+     - bench runs ``test=resets`` (write and read in the first ``hclk`` cycle after reset) and
+       ``test=reset_min`` (CTRL written in the first cycle after a two-cycle ``hresetn``)
    * - DR-5
      - high
      - Joining the inputs at the ports makes ``flash_tvalid`` to ``amb_tready`` combinational
        inside two 400 ps budgets, leaving 62 ps for a 101 to 157 ps path.
      - Two-entry skid buffer per input with ``tready`` from a flop, join behind the buffers,
        ``out_tready`` reaching only the output FIFO, credit-based issue.
-     - bench run ``test=backpressure`` (inputs offset by up to two beats); port timing in the
-       func mode: open
+     - bench run ``test=backpressure`` (inputs offset by up to two beats). Port timing in the
+       func mode passes sign-off slack on run 07 with the port budgets that sign-off sdc holds
+       to the specification's (worst setup path ``flash_tvalid`` to ``u_stream_in/disarmed``,
+       +26.1 ps at SS)
    * - DR-6
      - medium
      - A beat lost on the flash input pairs ambient beat ``j`` with flash beat ``j+1``, and
@@ -69,8 +84,10 @@ against the image-like workload.
        raises a false interrupt; a core reset alone does the same from the other side.
      - Every toggle receiver loads its reference from its synchronised input during its own
        reset, for two cycles after it, and while the other domain is in reset.
-     - bench run ``test=resets`` (each reset alone after completed stripes, write-1-to-clear in
-       the first cycle after)
+     - bench run ``test=resets`` (each reset alone in mid-stripe with both event toggles at 1,
+       ``irq`` watched for a false rise, IRQ_STATUS read 0 after it and the next STRIPE_DONE
+       raised), which ``make sync-skew`` also runs with late synchronisers. No run writes 1 to
+       IRQ_STATUS in the first cycle after a reset, so that case is not tested
    * - DR-8
      - medium
      - Software writing 89 table registers can meet the stripe-start copy half way, and a
@@ -86,37 +103,43 @@ against the image-like workload.
      - Three window slots per flash macro per beat, and the window keeps a sliding set of pixels
        for each of its nine flash rows. As built, the window reads each word once and uses two
        of the three slots.
-     - bench run ``test=alternating``: 3,023 cycles per 1000 pixels at nine lanes
+     - bench run ``test=alternating``: 3,023 cycles per 1000 pixels at nine lanes, where the
+       bench fails above 3,060 (also in run 07's sign-off figures)
    * - DR-10
      - medium
      - A 0 to 30 ps SRAM clock lead does not meet the macro's 50 ps hold at FF: clock-to-Q of
        36 to 52 ps against 58 ps leaves -7 to -24 ps on 1,110 inputs.
      - About 30 ps of lead plus one or two hold buffers on each SRAM input in the pin channels,
        about 3% of cell area.
-     - run 06b: hold slack +0.7 ps at FF in sign-off, SRAM inputs included; hold buffers 4.2%
-       of cell area (``scripts/cell_shares.py``)
+     - run 07: hold slack +4.7 ps at FF in sign-off slack, and the five worst hold paths of
+       ``make worst-paths`` all end on scan inputs, so every SRAM input holds with at least
+       +9.2 ps. Both are estimates, because the SRAM has a typical timing view only. Hold
+       buffers take 6.39% of the cell area (``make cell-shares``)
    * - DR-11
      - medium
      - A 300 ps insertion budget put the flash SRAM clock pins at the die edge with two gate
        levels, 316 to 356 ps before derate.
      - Flash row in MX or R180 so its clock pins face the band, at most two gate levels with
        the fine gates as leaf drivers, SLVT allowed on clock cells; budget about 320 ps.
-     - run 06b clock report on the extracted SPEF: skew 69.2 ps at SS and 43.6 ps at FF, largest
-       insertion 351.9 ps at SS, 1.9 ps over 350 ps (open)
+     - run 07 clock report on the extracted SPEF (``scripts/clock_report.py``): largest
+       insertion 327.2 ps at SS and 219.9 ps at FF, skew 61.6 ps and 43.2 ps. The flash row's
+       orientation is held by ``scripts/check_floorplan.py`` in CI. Run 06b's miss is DR-24
    * - DR-12
      - medium
      - 700 ps of logic a stage plus scan clock-to-Q, setup, uncertainty and OCV comes to 99 to
        106% of the period.
      - At most 600 ps of logic between flops at SS.
-     - run 06b: setup slack +40.7 ps at SS after routing in sign-off; the SAD engine still has
-       about 700 ps of logic, over the 600 ps rule (open)
+     - run 07: setup slack +26.1 ps at SS in sign-off slack. The SAD engine's paths carry 14 to
+       16 levels with +37.3 ps or more (``make worst-paths``), over the 600 ps rule, which
+       run 03 put at about 700 ps of logic there (open)
    * - DR-13
      - low
      - Sign-off's macro power setting adds to the SRAM Liberty's own clock energy, counting
        each macro twice.
      - No macro power setting; the Liberty figure (about 3 mW a macro at full rate) stands and
        the IR figure is marked conservative.
-     - sign-off ir on run 06b, 1.31% with the Liberty's 3.16 mW a macro (specification, Power)
+     - sign-off ir on run 07, 1.34% on VDD and 1.24% on VSS with the Liberty's 3.16 mW a macro
+       (specification, Power), which is 47.4 mW of the 93.1 mW that sign-off power gives at TT
    * - DR-14
      - high
      - Ambient loses the ``tuser`` beat of stripe ``k+1``. Flash is held at its ``tuser`` beat
@@ -126,8 +149,9 @@ against the image-like workload.
      - A framing error or a core reset disarms the input: both inputs are discarded until the
        core sees ENABLE low with both inputs empty, and only ENABLE set again starts a stripe.
        STATUS.DISARMED and a driver sequence were added.
-     - bench runs ``test=framing`` (lost ``tuser`` beat, lost last beat) and
-       ``test=recovery``
+     - bench runs ``test=framing`` (lost ``tuser`` beat, lost last beat), ``test=recovery``
+       and ``test=frame_late_row`` (DISARMED after each error, the driver sequence before the
+       next stripe)
    * - DR-15
      - high
      - The first stripe after a core reset copied the tables without COMMIT, so a core reset
@@ -138,7 +162,7 @@ against the image-like workload.
        core reset. A simulation assertion checks every load against the set recorded while
        COMMIT was 1.
      - bench run ``test=recovery`` (core reset with half a set written), the assertion in every
-       run
+       run on the RTL
    * - DR-16
      - high
      - With both inputs at full rate, output row 0 could start on the first vector of band 0
@@ -163,8 +187,9 @@ against the image-like workload.
        cycle that sees the fabric reset, and a copy that a fabric reset meets waits for the next
        COMMIT. The hclk to core_clk bound is 700 ps, keeping the skew under one core_clk period.
      - bench runs ``test=recovery`` (``hresetn`` in each of 24 ``hclk`` cycles across a copy)
-       and ``test=reset_min``; ``scripts/sync_skew`` runs them and ``test=resets`` with first
-       stages up to two ``core_clk`` or one ``hclk`` edge late
+       and ``test=reset_min``; ``make sync-skew`` runs them and ``test=resets`` with first
+       stages up to two ``core_clk`` or one ``hclk`` edge late, and passed with run 07's own
+       checks. The 700 ps bound holds in sign-off slack and crossings on run 07
    * - DR-18
      - medium
      - Full-load power came from uncorrelated random pixels, the stimulus reserved for IR drop.
@@ -176,8 +201,10 @@ against the image-like workload.
      - Full load from an image-like ambient and flash pair with typical tables. IR drop from
        random pixels with a flat range table, which switch the core most (949 million).
      - bench run ``test=workload`` (the image-like stripe, then the random stripe, bit-exact
-       output, 3,023 cycles per 1000 pixels each); gate-level power of both windows and sign-off
-       IR: open
+       output, 3,023 cycles per 1000 pixels each). On run 06b the image-like window drew 42.7 mW
+       of standard-cell power (``make idle-power``) and the random window 45.5 mW of cells
+       (sign-off power), figures from two different tools. Sign-off ir on run 07 takes the
+       random window (1.34%). The image-like window is not measured on run 07 (DR-28): open
    * - DR-19
      - low
      - The effect of clearing ENABLE, or of ``hresetn`` alone, during a stripe was not stated,
@@ -208,3 +235,90 @@ against the image-like workload.
        generator's own record. The fix also needs held-out cases of other kinds (flash gain
        that depends on depth, ambient mean at or below 10 DN, saturated highlights), with the
        thresholds fixed before those cases are generated.
+   * - DR-21
+     - medium
+     - The complete sign-off run on run 06b found 29,883 M2 minimum-area markers in the GDS and
+       30 database shapes missing from it, so routing, drc and lvs failed. The ECO stage had
+       extracted the routed database before writing it, and extraction drops the router's
+       patches.
+     - The ECO stage writes the database first and applies its swaps in a second session
+       without extraction (``flow/eco.tcl``, ``flow/eco_apply.tcl``).
+     - sign-off routing, drc and lvs on the rebuilt run 06b database, and on run 07 (no DRC
+       marker, no routing violation)
+   * - DR-22
+     - medium
+     - Sign-off rtl on run 06b found 8 ``hrdata`` bits, 985 registers and 171 SRAM inputs
+       different between the final netlist and the RTL, while equiv and gatesim passed. Yosys's
+       memory passes widened arrays written all at once into one word (``row_base[5]`` of the
+       SAD engine became ``row_base[0][79:0]``), and ``opt_merge`` kept one flop for the seven
+       row address bytes that the window unit writes from the same ``read_word`` bits.
+     - ``flow/synth.tcl`` maps register arrays to flops right after ``proc``, ahead of the
+       memory passes, and runs Yosys's synth steps one by one with ``-keepdc`` on every
+       ``opt``. The RTL is unchanged. Synthesis gives 2.7% more logic cells (86,801) and 234
+       more flops.
+     - run 07, sign-off rtl: no output, register or macro input different (938 s)
+   * - DR-23
+     - medium
+     - On run 06b, 44 pins were over the 320 ps slew limit at SS in sign-off electrical, worst
+       ``u_block_matcher/g_flash[6].u_row/_589__leaf7/ENA`` at 370.2 ps. The tree script joined
+       the enable of every copied leaf gate to the original's net, whose AND3x1 driver synthesis
+       had sized for one pin. The others were loads of a BUFx5 in the window unit with 45 pins.
+     - ``flow/clock_tree.tcl`` gives each group of copies an enable buffer sized for its load
+       and placed at the group's centroid (311 in run 07), and repairs keep a 20% slew and load
+       margin. Run 06b's database is gone, so the BUFx5 net was not traced again.
+     - run 07, sign-off electrical at SS: no pin over the slew or capacitance limit, worst slew
+       314.2 ps
+   * - DR-24
+     - medium
+     - Run 06b's largest insertion was 351.9 ps at SS on a block-matcher leaf, 1.9 ps over
+       350 ps (``make clock-report``). The tree is balanced up to its latest register. With
+       run 06b's tree script on a copy of run 07's first placement, the root gates stood at
+       their branch centroids, those far from the clock pin arrived at 184 to 202 ps against 93
+       to 110 ps, and the latest register before balancing was at 364 ps.
+     - The root gates stand together at the hub above the clock pin, level with the centre of
+       the registers and driven by the spine directly. Each branch's top buffer takes the wire
+       from the hub (``flow/clock_tree.tcl``).
+     - run 07 clock report on the extracted SPEF (``scripts/clock_report.py``): insertion 265.6
+       to 327.2 ps at SS and 176.7 to 219.9 ps at FF, skew 61.6 ps and 43.2 ps
+   * - DR-25
+     - medium
+     - The flow leaves ``scan_en`` free with a core_clk input delay, so its paths to the scan
+       enables of the hclk chain were timed across the asynchronous clocks and missed by 55 ps.
+       Repair after global route in run 07 removed two buffers of the scan enable tree for them,
+       which left one buffer with 84 scan enables and 55 pins over the slew limit (worst
+       439.4 ps against 320 ps).
+     - The flow-only part of the func SDC does not time ``scan_en`` to hclk registers, with the
+       reason written beside it. Sign-off holds ``scan_en`` low by case analysis and reads
+       neither line.
+     - run 07: global route again with no slew miss, and sign-off electrical passes. Run 07
+       took the fix by hand, in a first form (an hclk budget and a cut) for the tree stage and
+       global routing and in the committed form from the ECO stage on. A build with the
+       committed form throughout is open until ``make signoff`` runs from a clean checkout
+   * - DR-26
+     - low
+     - The ECO stage read run 07's routed database at hold -0.9 ps at FF, on a scan link from
+       the divide unit to the tap lanes through one BUFx2 that was already at R, the slowest
+       flavour, so no swap of a gate on the path could fix it.
+     - The ECO stage may give flops a slower flavour on hold paths, never on setup paths. In
+       run 07 it swapped 210 cells, 199 of them flops.
+     - run 07, sign-off slack: hold +4.7 ps at FF on that link. This is 0.3 ps short of the
+       +5 ps that the closure work aimed at, which stays open, and above the specification's
+       bar of 0. Setup reads +18.6 ps in ``make worst-paths`` against the +20 ps aim, and
+       +26.1 ps in sign-off
+   * - DR-27
+     - medium
+     - After the flop swaps of run 07, the ECO stage's own two-corner session reads setup at
+       -988.9 ps at SS, where one-corner sessions read +18.6 ps and sign-off +26.1 ps, so the
+       stage's own report after the swaps cannot be used to judge them.
+     - None found. Run 07's figures come from one-corner sessions (``make worst-paths``) and
+       from sign-off.
+     - open, the cause is not explained and no test shows it
+   * - DR-28
+     - medium
+     - The idle-power check did not complete on run 07. Its Verilator build of the final
+       netlist ran past the script's 1,800 s limit three times (IDLE POWER FAIL), and one
+       translation unit of 99 MB was still compiling after 24 minutes with 8.8 GB.
+     - ``scripts/idle_power`` splits the netlist's evaluation into small functions and files.
+       This has not been run yet.
+     - open, in signoff/pending. Run 06b measured 3.9% (1.67 of 42.7 mW, ``make idle-power``).
+       The clock report document, which takes these figures, is not written
