@@ -122,6 +122,22 @@ views: final
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/rukbat_nr.spef
 	ls -l $(VIEWS)
 
+# ABSTRACT CHECK
+# The abstract and timing models placed and timed in a small parent, with the parent's side of
+# each checked port held to its budget and the port registers clocked at the block's mean arrival
+# from the clock report of the same database. The broken copies must fail on their own lines.
+ABSTRACT_VIEWS ?= $(VIEWS)
+ABSTRACT_CLOCKS ?= $(CURDIR)/$(CLOCK_JSON)
+
+.PHONY: abstract-check abstract-check-bad
+abstract-check:
+	scripts/abstract_check --views $(ABSTRACT_VIEWS) --clock-report $(ABSTRACT_CLOCKS) \
+		--outline $(DIE_OUTLINE) --out build/abstract_check
+
+abstract-check-bad:
+	python3 scripts/break_views.py --views $(ABSTRACT_VIEWS) --clock-report $(ABSTRACT_CLOCKS) \
+		--outline $(DIE_OUTLINE) --out build/abstract_bad
+
 # SIGN-OFF
 # The whole sign-off run and the own checks, from the final database and views. The own checks
 # run whatever the sign-off verdict, and the target fails if either does.
