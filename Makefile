@@ -124,18 +124,18 @@ views: final
 
 # ABSTRACT CHECK
 # The abstract and timing models placed and timed in a small parent, with the parent's side of
-# each checked port held to its budget and the port registers clocked at the block's mean arrival
-# from the clock report of the same database. The broken copies must fail on their own lines.
+# each checked port held to its budget and the port registers clocked at the reference arrivals
+# written with the views. The broken copies must fail on their own lines.
 ABSTRACT_VIEWS ?= $(VIEWS)
-ABSTRACT_CLOCKS ?= $(CURDIR)/$(CLOCK_JSON)
+ABSTRACT_ARRIVALS ?= $(ABSTRACT_VIEWS)
 
 .PHONY: abstract-check abstract-check-bad
 abstract-check:
-	scripts/abstract_check --views $(ABSTRACT_VIEWS) --clock-report $(ABSTRACT_CLOCKS) \
+	scripts/abstract_check --views $(ABSTRACT_VIEWS) --arrivals $(ABSTRACT_ARRIVALS) \
 		--outline $(DIE_OUTLINE) --out build/abstract_check
 
 abstract-check-bad:
-	python3 scripts/break_views.py --views $(ABSTRACT_VIEWS) --clock-report $(ABSTRACT_CLOCKS) \
+	python3 scripts/break_views.py --views $(ABSTRACT_VIEWS) --arrivals $(ABSTRACT_ARRIVALS) \
 		--outline $(DIE_OUTLINE) --out build/abstract_bad
 
 # SIGN-OFF
@@ -158,6 +158,7 @@ SIGNOFF_PARASITICS := build/signoff/rukbat_nr/parasitics
 release:
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	for view in rukbat_nr.gds rukbat_nr.v rukbat_nr.lef rukbat_nr_slow.lib rukbat_nr_typical.lib rukbat_nr_fast.lib \
+	            rukbat_nr_slow_arrivals.txt rukbat_nr_typical_arrivals.txt rukbat_nr_fast_arrivals.txt \
 	            rukbat_nr_func_slow.sdc rukbat_nr_func_typical.sdc rukbat_nr_func_fast.sdc \
 	            rukbat_nr_shift_slow.sdc rukbat_nr_shift_typical.sdc rukbat_nr_shift_fast.sdc; do \
 	  test -s $(VIEWS)/$$view || { echo "RELEASE FAIL: $(VIEWS)/$$view is missing"; exit 1; }; \

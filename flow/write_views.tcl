@@ -40,6 +40,21 @@ if {$mode ne "func"} {
   exit
 }
 
+# REFERENCE ARRIVALS
+# The port budgets count from the clock pin of the register nearest the mean arrival, and the
+# timing model does not carry its latency. Its early and late rising arrival (ps) are written
+# beside the model, so that a parent can clock its port registers as the budgets assume.
+set arrivals [open $out/rukbat_nr_${corner}_arrivals.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set reference [lindex [at_mean_arrival $name] 3]
+  set vertex [lindex [$reference vertices] 0]
+  set early [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]]
+  set late [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+  puts $arrivals [format "%s %s %.2f %.2f" $name [get_full_name $reference] $early $late]
+}
+close $arrivals
+
 # TIMING MODEL
 # The model is written without input drivers, because write_timing_model counts the driving cell
 # of the clock port into every arc. Source latency is zero, since the model carries the tree.

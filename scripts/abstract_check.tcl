@@ -70,8 +70,8 @@ $macro setLocation [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}]
 $macro setPlacementStatus FIRM
 
 # PARENT CELLS
-# Each launch or capture flop, and the driver behind a launch flop, starts just outside the block
-# pin that it serves, and the detailed placer makes the rows legal.
+# Each port flop with its clock leaf buffer, and the driver behind a launch flop, starts just
+# outside the block pin that it serves, and the detailed placer makes the rows legal.
 proc outward {pin distance} {
   set box [[$::macro findITerm $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -97,17 +97,20 @@ dict for {port setting} $ports {
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set launch [get_cells -of_objects [get_pins -of_objects \
       [get_nets -of_objects [get_pins [get_full_name $driver]/A]] -filter "direction == output"]]
+    set register [get_full_name $launch]
     put [get_full_name $driver] [outward $port 2]
-    put [get_full_name $launch] [outward $port 6]
-    dict set ports $port register [get_full_name $launch]
-    lappend parent_cells [get_full_name $driver] [get_full_name $launch]
+    put $register [outward $port 6]
+    lappend parent_cells [get_full_name $driver]
   } else {
     set capture [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
-    set capture [lsearch -inline -not -exact [lmap inst $capture { get_full_name $inst }] u_block]
-    put $capture [outward $port 3]
-    dict set ports $port register $capture
-    lappend parent_cells $capture
+    set register [lsearch -inline -not -exact [lmap inst $capture { get_full_name $inst }] u_block]
+    put $register [outward $port 3]
   }
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $register/CLK]] \
+    -filter "direction == output"]]
+  put [get_full_name $leaf] [outward $port 10]
+  dict set ports $port register $register
+  lappend parent_cells $register [get_full_name $leaf]
 }
 place_pins -hor_layers M4 -ver_layers M5
 detailed_placement
@@ -130,15 +133,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The model carries the block's tree, so its clock pins stand at the parent's clock root, and the
-# parent's port registers are clocked at the block's mean register arrival, as a parent tree
-# balanced to the block would clock them.
+# The model carries the block's tree, so its clock pins stand at the parent's clock root. Each
+# parent port register is clocked as the block's budgets assume, at the reference register's late
+# arrival where it launches a setup path or captures a hold path, and at its early arrival otherwise.
 dict for {clock setting} $clocks {
   set_clock_latency 0 [get_pins u_block/$clock]
 }
 dict for {port setting} $ports {
-  set clock [dict get $setting clock]
-  set_clock_latency [dict get $clocks $clock latency] [get_pins [dict get $setting register]/CLK]
+  set launches [expr {[dict get $setting direction] eq "input"}]
+  set timing [expr {$launches == ($check eq "setup") ? "late" : "early"}]
+  set latency [dict get $clocks [dict get $setting clock] $timing]
+  dict set ports $port latency $latency
+  set_clock_latency $latency [get_pins [dict get $setting register]/CLK]
 }
 
 # PATHS
@@ -167,7 +173,7 @@ proc worst {port setting} {
 # the parent takes exactly the budget, and the path is timed again.
 dict for {port setting} $ports {
   set clock [dict get $setting clock]
-  set latency [dict get $clocks $clock latency]
+  set latency [dict get $setting latency]
   set budget [dict get $setting $check]
   lassign [worst $port $setting] slack arrival
   if {[dict get $setting direction] eq "input"} {

@@ -58,23 +58,38 @@ def move_pin_layer(path, pin, layer):
 
 
 # BROKEN COPIES
-# Each changes one view and names the FAIL lines that the check must give.
-def setup(folder):
-    raise_check(folder / "rukbat_nr_slow.lib", "amb_tdata[0]", "setup_rising", 889.0)
-    return ["setup at SS through amb_tdata[0]"]
+# Each changes one view and names the FAIL lines that the check must give. A check arc is raised
+# 20 ps beyond the slack that the unchanged views leave, so that the port misses its budget narrowly.
+MISS = 20.0
 
 
-def hold(folder):
-    raise_check(folder / "rukbat_nr_fast.lib", "hwdata[0]", "hold_rising", 500.0)
-    return ["hold at FF through hwdata[0]"]
+def slack_of(baseline, check):
+    for line in baseline:
+        if line.startswith(f"PASS  {check}:"):
+            found = re.search(r"slack ([-+][\d.]+) ps with the parent at its budget", line)
+            if found:
+                return float(found.group(1))
+    sys.exit(f"break_views: the unchanged views give no slack for {check}")
 
 
-def pin(folder):
+def setup(folder, baseline):
+    check = "setup at SS through amb_tdata[0]"
+    raise_check(folder / "rukbat_nr_slow.lib", "amb_tdata[0]", "setup_rising", slack_of(baseline, check) + MISS)
+    return [check]
+
+
+def hold(folder, baseline):
+    check = "hold at FF through hwdata[0]"
+    raise_check(folder / "rukbat_nr_fast.lib", "hwdata[0]", "hold_rising", slack_of(baseline, check) + MISS)
+    return [check]
+
+
+def pin(folder, baseline):
     remove_pin(folder / "rukbat_nr.lef", "irq")
     return ["every port of the RTL top has a pin in the abstract"]
 
 
-def layer(folder):
+def layer(folder, baseline):
     move_pin_layer(folder / "rukbat_nr.lef", "out_tdata[0]", "M5")
     return ["signal pins on their edge and layer"]
 
@@ -82,15 +97,34 @@ def layer(folder):
 BREAKS = {"setup": setup, "hold": hold, "pin": pin, "layer": layer}
 
 
+def label(line):
+    return line.removeprefix("FAIL  ").split(":  ")[0].split(" (")[0]
+
+
 def matches(line, check):
     line = line.removeprefix("FAIL  ")
     return line == check or line.startswith((check + ":", check + " ("))
 
 
+def run_check(folder, views, arguments, make_fault, baseline=None):
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    for view in VIEW_FILES:
+        shutil.copy(views / view, folder / view)
+    expected = make_fault(folder, baseline) if make_fault else []
+    result = subprocess.run([str(CHECK), "--views", str(folder), "--arrivals", str(pathlib.Path(arguments.arrivals).resolve()),
+                             "--outline", *arguments.outline, "--out", str(folder / "check")],
+                            capture_output=True, text=True)
+    (folder / "check.log").write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    failed = [line for line in lines if line.startswith(("FAIL  ", "ABSTRACT CHECK FAIL"))]
+    return expected, failed, result.returncode, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of good views to break copies of")
-    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--arrivals", required=True, help="folder of the reference arrivals")
     parser.add_argument("--outline", nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--out", required=True, help="folder for the broken copies and their logs")
     arguments = parser.parse_args()
@@ -102,29 +136,32 @@ def main():
         print(f"ABSTRACT CHECK ON BROKEN VIEWS FAIL: {', '.join(missing)} missing in {views}")
         return 1
 
+    # The unchanged copy gives the lines that fail anyway, so that each break is judged on what it
+    # changes, and a break whose own line already fails proves nothing.
+    _, baseline, status, unchanged = run_check(out / "unchanged", views, arguments, None)
+    known = {label(line) for line in baseline}
+    print(f"unchanged: check exit {status}, {sum(line.startswith('FAIL  ') for line in baseline)} FAIL lines")
+    for line in baseline:
+        print(f"  {line[:200]}")
+
     missed = 0
     for name, make_fault in BREAKS.items():
-        folder = out / name
-        shutil.rmtree(folder, ignore_errors=True)
-        folder.mkdir(parents=True)
-        for view in VIEW_FILES:
-            shutil.copy(views / view, folder / view)
-        expected = make_fault(folder) + ["ABSTRACT CHECK FAIL"]
-
-        result = subprocess.run([str(CHECK), "--views", str(folder), "--clock-report", arguments.clock_report,
-                                 "--outline", *arguments.outline, "--out", str(folder / "check")],
-                                capture_output=True, text=True)
-        (folder / "check.log").write_text(result.stdout + result.stderr)
-        failed = [line for line in result.stdout.splitlines() if line.startswith(("FAIL  ", "ABSTRACT CHECK FAIL"))]
-        absent = [wanted for wanted in expected if not any(matches(line, wanted) for line in failed)]
-        unexpected = [line for line in failed if not any(matches(line, wanted) for wanted in expected)]
-        seen = result.returncode == 1 and not absent and not unexpected
+        expected, failed, status, _ = run_check(out / name, views, arguments, make_fault, unchanged)
+        absent = [wanted for wanted in expected + ["ABSTRACT CHECK FAIL"]
+                  if not any(matches(line, wanted) for line in failed)]
+        already = [wanted for wanted in expected if wanted in known]
+        unexpected = [line for line in failed if line.startswith("FAIL  ")
+                      and not any(matches(line, wanted) for wanted in expected) and label(line) not in known]
+        seen = status == 1 and not absent and not already and not unexpected
         missed += not seen
-        print(f"{name}: check exit {result.returncode}, {'expected FAIL lines seen' if seen else 'MISSED'}")
+        print(f"{name}: check exit {status}, {'expected FAIL lines seen' if seen else 'MISSED'}")
         for line in failed:
-            print(f"  {line[:200]}")
+            if label(line) not in known or any(matches(line, wanted) for wanted in expected):
+                print(f"  {line[:200]}")
         for line in absent:
             print(f"  absent: {line}")
+        for line in already:
+            print(f"  fails on the unchanged views too: {line}")
         for line in unexpected:
             print(f"  also failed: {line[:200]}")
 
