@@ -107,7 +107,7 @@ Budgets are the outside delays of ``constraints/func.sdc`` and ``constraints/shi
 the sign-off configuration (``signoff/rukbat_nr.toml`` and its limits) holds as port budgets.
 Every minimum delay is 0. The delays count from the mean clock arrival at the block's
 registers, not from the clock pin, so the parent clocks its own port registers at the block's
-mean insertion (see Clocks). The block's own port registers sit close to that mean (17.4 ps of
+mean insertion (see Clocks and Hand-off views). The block's own port registers sit close to that mean (17.4 ps of
 port skew in run 06b).
 
 .. list-table::
@@ -166,8 +166,10 @@ signal and ``irq`` from flops.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it, clock pins included, and every
 output with a 5 fF load. The parent's driver at an input must be at least that strong, and the
-wire and pins on an output must stay within 5 fF. The timing models are written with no input
-driver, so the parent times its own driver against the pin capacitance in the model.
+wire and pins on an output must stay within 5 fF. The timing models keep that driver on every
+input, because ``set_input_transition`` in ``flow/write_views.tcl`` does not remove a driving
+cell in OpenSTA. On ``core_clk`` it adds about 31 ps at SS and 16 ps at FF to every arc of the
+model. A parent that times its own driver into the model counts a driver twice.
 
 Clocks
 ------
@@ -354,7 +356,9 @@ Supply
 The supply pins are the M9 straps of the mesh in ``flow/pdn.tcl``. They run north to south,
 1.6 um wide, with VDD and VSS alternating 10 um apart, so each net repeats every 20 um. The M8
 straps below them run east to west on the same pitch. The block has one voltage domain and no
-supply pin on any other layer. The strap figures are read from the database of run 07 (strap centres, each 1.6 um wide).
+supply pin on any other layer. The strap figures are read from the abstract of the rebuild's
+clock tree database (strap centres, each 1.6 um wide). ``flow/pdn.tcl`` has not changed since
+run 07.
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +372,14 @@ supply pin on any other layer. The strap figures are read from the database of r
    * - VDD
      - M9
      - 13
-     - 6.16
-     - 246.16
+     - 16.16
+     - 256.16
      - 2.151 to 163.359
    * - VSS
      - M9
      - 13
-     - 16.16
-     - 256.16
+     - 6.16
+     - 246.16
      - 2.151 to 163.359
 
 Run 06b drew 92.9 mW at TT in the random-pixel window of the workload run, 45.5 mW in the cells
@@ -409,9 +413,125 @@ Hand-off views
 
 - the GDS, the abstract (LEF), the netlist and the extracted SPEF,
 - a timing model (Liberty) of the func mode at SS, TT and FF,
+- the early and late arrival of each clock at the reference register of the port budgets, at
+  SS, TT and FF (``rukbat_nr_CORNER_arrivals.txt``, in ps),
 - the SDC of both modes at each corner, with the reference pins of the port budgets resolved.
 
+The port budgets count from the clock pin of the register nearest the mean arrival, and the
+timing models carry only the earliest and latest arrival of the tree. A parent clocks its port
+registers at the reference arrival of its corner, at the late figure where a register launches a
+setup path into the block or captures a hold path from it, and at the early figure otherwise.
+Like the models, these arrivals count from a ``BUFx4_ASAP7_75t_R`` at the clock pin.
+
 The shift mode has constraints but no timing model. The scan chain file is not among the views.
+
+Abstract check
+--------------
+
+``make abstract-check`` places the abstract and times the models in a small parent netlist of our
+own (``tests/cases/parent``), so that the view set is known to fit the port budgets before it is
+handed over. The parent holds the block once, in R0, and one register for each checked port,
+clocked through a leaf buffer from the net that feeds the block's clock pin. Each launching
+register drives its port through a ``BUFx4_ASAP7_75t_R``. The checked ports are
+``amb_tdata[0]``, ``amb_tready``, ``out_tready`` and ``out_tdata[0]`` on ``core_clk`` and
+``hwdata[0]`` and ``hrdata[0]`` on ``hclk``, one of each direction for every clock's budget.
+
+Each model is read in an OpenROAD session of its own: SS for setup, FF for hold and TT for its
+arcs only. The session places the block as a fixed macro and the parent's cells beside their
+pins, estimates parasitics from the placement and times each path twice. The block's clock pins
+stand at the parent's clock root, because the models carry the tree, and the parent's registers
+are clocked at the reference arrivals of the views. The first timing gives the parent's own
+part of the path. The register's clock is then moved by the part of the budget that the parent
+leaves unused, so that the parent takes exactly the budget, and the second timing must not give
+a negative slack. Budgets, periods and uncertainty are read from the sign-off configuration, and
+the parent has the 5% OCV of ``constraints/func.sdc``.
+
+The check also holds the abstract to these notes: the outline, one pin for every port of the RTL
+top with its direction, every signal pin on the edge, layer and span of the table in Pins, VDD
+and VSS on M9 only, and every layer from M1 to M9 blocked over the block. Each model must have
+the setup and hold arcs of the checked inputs, the clock-to-output arcs of the checked outputs
+and the clock tree arcs of both clocks. A missing file, a failed session or a missing figure is
+a FAIL, and the check ends with ``ABSTRACT CHECK PASS`` or ``ABSTRACT CHECK FAIL``.
+
+``make abstract-check-bad`` runs the check on four copies of the views, each broken at run time
+in ``build/abstract_bad``. The setup arc of ``amb_tdata[0]`` at SS and the hold arc of
+``hwdata[0]`` at FF are raised 20 ps past the slack that the unchanged views leave, ``irq`` is
+removed from the abstract, and ``out_tdata[0]`` is moved to M5. The target passes only if each
+copy fails on its own line and on no line that the unchanged views pass. Both targets take the
+views folder as ``ABSTRACT_VIEWS`` (default ``build/views``) and the folder of the arrivals as
+``ABSTRACT_ARRIVALS`` (default the views folder).
+
+Trial run
+~~~~~~~~~
+
+The check has been run on trial views only, not on the final views. They were written by
+``flow/write_views.tcl`` from the clock tree database of the rebuild (``4_cts.odb``) with
+parasitics estimated from the placement, because that database has no SPEF. Every check passed
+(32 of 32), and each of the four broken copies failed on its own line alone, the raised arcs at
+-20.0 ps. To see how far the models stand from the block, we timed the same ports in the block
+itself, on the same database and estimate, with ``constraints/func.sdc`` as sign-off reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget (ps)
+     - setup at SS, parent (ps)
+     - setup at SS, block (ps)
+     - hold at FF, parent (ps)
+     - hold at FF, block (ps)
+   * - ``amb_tdata[0]`` (in)
+     - 400
+     - +226.5
+     - +200.1
+     - +25.6
+     - +8.8
+   * - ``out_tready`` (in)
+     - 310
+     - +156.9
+     - +126.1
+     - +9.1
+     - -7.4
+   * - ``hwdata[0]`` (in)
+     - 1250
+     - +847.3
+     - +821.2
+     - +31.7
+     - +20.8
+   * - ``amb_tready`` (out)
+     - 400
+     - +264.9
+     - +317.2
+     - +41.4
+     - +62.3
+   * - ``out_tdata[0]`` (out)
+     - 310
+     - +373.5
+     - +418.9
+     - +32.0
+     - +58.9
+   * - ``hrdata[0]`` (out)
+     - 1250
+     - +436.1
+     - +464.7
+     - +361.0
+     - +106.0
+
+The differences come from the models, not from the parent:
+
+- ``write_timing_model`` sets the derates aside, so the setup and hold arcs at the inputs carry
+  no OCV of the block's own path and tree. The parent reads the inputs 26 to 31 ps better than
+  the block at SS and 11 to 17 ps better at FF. Hold through ``out_tready`` passes in the parent
+  (+9.1 ps) where the block itself misses by 7.4 ps on this database.
+- The parent derates the whole clock-to-output arc, tree included, and has no common path with
+  the block's reference register to credit back. The outputs read 29 to 52 ps worse than the
+  block at SS and 21 to 27 ps worse at FF.
+- A clock-to-output arc has one value at each corner, that of the latest path. ``hrdata[0]`` is
+  muxed from many registers, so its hold at FF reads +361.0 ps in the parent and +106.0 ps in
+  the block.
+
+The check therefore shows that the views agree with the budgets to within these margins. It
+does not replace the block's own sign-off at its ports.
 
 Open items
 ----------
@@ -431,3 +551,6 @@ Open items
 - The scan chain file is not among the hand-off views.
 - The pin position, clock insertion and supply strap tables above are filled in from the final
   run.
+- The abstract check has run on trial views of the clock tree database, not on the final views.
+- The timing models carry no OCV, keep the ``BUFx4_ASAP7_75t_R`` driver of every input and give
+  the latest clock-to-output path for hold as well (see Abstract check).
