@@ -103,7 +103,7 @@ final: eco
 # Timing models and constraints, one openroad session for each corner and mode, the abstract, and
 # copies of the GDS, netlist and SPEF.
 VIEWS := $(CURDIR)/build/views
-VIEW_SESSIONS := slow-func typical-func fast-func slow-shift typical-shift fast-shift
+VIEW_SESSIONS := slow-func typical-func fast-func slow-shift typical-shift fast-shift slow-model typical-model fast-model
 
 views: final
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs

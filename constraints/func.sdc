@@ -26,7 +26,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -29,13 +29,21 @@ read_spef $::env(VIEW_SPEF)
 # The port budgets count from the built tree, so the SDC is read with the tree marked as built
 # and written out with the resolved reference pins. Each mode has a session of its own, since a
 # second SDC would add to the first.
+# The timing model has a session of its own, which reads the function constraints without the
+# port drivers: write_timing_model counts the driving cell of each input, the clock ports' too,
+# into every arc, and neither set_input_transition nor set_drive takes it out.
 set mode $::env(VIEW_MODE)
-set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_CONSTRAINTS)/$mode.sdc
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $out/rukbat_nr_${mode}_${corner}.sdc
-if {$mode ne "func"} {
+if {$mode eq "model"} {
+  set ::env(SIGNOFF_MODE) func
+  set ::env(VIEW_WITHOUT_DRIVERS) 1
+  read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(VIEW_CONSTRAINTS)/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/rukbat_nr_${mode}_${corner}.sdc
   puts "write_views: $mode constraints for $corner in $out"
   exit
 }
@@ -56,8 +64,7 @@ foreach clock [all_clocks] {
 close $arrivals
 
 # TIMING MODEL
-# The model is written without input drivers, because write_timing_model counts the driving cell
-# of the clock port into every arc. Source latency is zero, since the model carries the tree.
+# Source latency is zero, since the model carries the tree.
 set_input_transition 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name rukbat_nr_$corner $out/rukbat_nr_$corner.lib
