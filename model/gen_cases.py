@@ -663,6 +663,7 @@ def case_ahb(rng):
 
 
 RESET_RACE_POINTS = 24
+COMMIT_RACE_POINTS = 8
 
 
 def case_recovery(rng):
@@ -706,6 +707,30 @@ def case_recovery(rng):
         case.run(single_segment)
         case.fabric_reset()
         case.program(single, True)
+
+    # hresetn alone while a copy is open, COMMIT in the first cycle after it, and a new height
+    # committed as soon as that copy is taken. The set of the first COMMIT is the reset set, and
+    # the new one differs from it in STRIPE_LINES alone, so the testbench writes only
+    # STRIPE_LINES and CTRL. Each point starts from both resets, so no working copy is left to
+    # start on whichever cycle the reset meets. The stripe of the first COMMIT gets one line of
+    # its sixteen and is abandoned, and the new set serves the last stripe. The first stripe takes
+    # the COMMIT that the last reset above may have left.
+    case.run(single_segment)
+    reset_set = case.table_set(Tables())
+    reset_one = case.table_set(Tables(stripe_lines=1))
+    first_line = segment(1, 0, 0)
+    for point in range(COMMIT_RACE_POINTS):
+        case.core_reset(point > 0)
+        case.fabric_reset()
+        case.rearm(False)
+        case.program(reset_set, True)
+        case.run(first_line)
+        case.fabric_reset()
+        case.program(reset_set, True)
+        case.program(reset_one, True)
+    case.core_reset(True)
+    case.rearm(False)
+    case.run(first_line)
     return case
 
 
