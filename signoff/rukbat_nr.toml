@@ -77,6 +77,16 @@ output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# TALL STRIPE
+# The window's read row first sets bit 11 at output row 2048. A stripe of 2,049 lines takes about
+# 4.8 million core cycles, more than the runs of the bench may take together, so it is a bench of
+# its own.
+[[extra_bench]]
+top = "tall_stripe_tb"
+files = ["tb/tall_stripe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tall_stripe"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
