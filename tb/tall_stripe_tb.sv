@@ -140,8 +140,8 @@ module tall_stripe_tb;
   end
 
   // PIXELS
-  // With the reset tables every weight is zero and the output is the ambient centre. The pattern
-  // repeats in no fewer than 4096 rows, so row 2048 differs from row 0.
+  // With the reset tables every weight is zero and the output is the ambient centre. Row 2048
+  // differs from row 0 in every pixel.
   function automatic logic [9:0] pixel(int row, int column);
     return 10'((column * 7 + row * 13 + (row >> 6) * 29) ^ (row >> 2));
   endfunction
