@@ -6,7 +6,8 @@ findings DR-1 to DR-19 came with a failing case, and the plan was changed to fix
 from a later review of the routed design, which read the block matcher against the image-like
 workload. DR-21 to DR-28 are misses that sign-off, the own checks and the flow's reports
 found while runs 06b and 07 closed the frozen RTL. Each was fixed in the flow with the RTL
-unchanged, or stands open.
+unchanged, or stands open. DR-29 is a fault of the frozen RTL that a bench run written for a
+surviving mutant found, and stands open.
 
 The last column names what shows each fix: a testbench run (``test=NAME``), an own check (its
 make target), a sign-off check on a named run, or a run record. "Open" means that no such run
@@ -322,3 +323,14 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        This has not been run yet.
      - open, in signoff/pending. Run 06b measured 3.9% (1.67 of 42.7 mW, ``make idle-power``).
        The clock report document, which takes these figures, is not written
+   * - DR-29
+     - medium
+     - A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` is lost when
+       the reset met a copy request that was still rising through the fabric synchroniser. The
+       fabric end arms on the low that it sees first and opens a copy for the stale request,
+       which clears COMMIT. The next COMMIT then meets the core's own request and clears
+       without a table load, so the next stripe runs on the old tables.
+     - None in the frozen RTL. A fix needs the fabric end to ignore a request until it has
+       seen it low for the synchroniser's depth after a reset, made as an ECO.
+     - open, in signoff/pending. ``test=recovery +copy_race_first=0`` fails at the points
+       where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst)
