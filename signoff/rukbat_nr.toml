@@ -154,3 +154,21 @@ scheme = "qualified"
 from = ["u_ahb_regs.fabric_stripe_lines", "u_ahb_regs.fabric_range_shift", "u_ahb_regs.fabric_shadow_threshold",
         "u_ahb_regs.fabric_specular_threshold", "u_ahb_regs.fabric_spatial_table", "u_ahb_regs.fabric_range_table"]
 reason = "the copied registers are held still while a copy is open, and the core loads them on its synchronised acknowledge"
+
+# HAND-OFF VIEWS
+# The committed views of make views, compared with those that the build folder holds.
+[[rebuilt]]
+committed = "views/rukbat_nr.lef"
+built = "build/views/rukbat_nr.lef"
+
+[[rebuilt]]
+committed = "views/rukbat_nr_*.lib"
+built = "build/views/rukbat_nr_*.lib"
+
+[[rebuilt]]
+committed = "views/rukbat_nr_*.sdc"
+built = "build/views/rukbat_nr_*.sdc"
+
+[[rebuilt]]
+committed = "views/rukbat_nr_*_arrivals.txt"
+built = "build/views/rukbat_nr_*_arrivals.txt"
