@@ -83,8 +83,10 @@ route: cts
 
 # ECO
 # Setup and hold are read on the extracted routed database, and misses are repaired there by
-# threshold-flavour swaps, which leave the routing as it is. The result is the routed database
-# of the flow variant "eco", from which the final stage runs.
+# threshold-flavour swaps, which leave the routing as it is. Nets whose loads come within 10% of
+# the slew limit then get buffers, and only those nets are routed again. The result is the routed
+# database of the flow variant "eco", from which the final stage runs.
+ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 eco: route
 	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
 	ECO_IN=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_DIR=$(FINAL_RESULTS) \
@@ -92,6 +94,9 @@ eco: route
 	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_DIR=$(FINAL_RESULTS) openroad -exit -no_init flow/eco_apply.tcl
+	ECO_DIR=$(FINAL_RESULTS) ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	openroad -exit -no_init flow/eco_slew.tcl 2>&1 | tee $(FINAL_RESULTS)/eco_slew.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 
 # FINAL DATABASE AND GDS

@@ -166,10 +166,11 @@ signal and ``irq`` from flops.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it, clock pins included, and every
 output with a 5 fF load. The parent's driver at an input must be at least that strong, and the
-wire and pins on an output must stay within 5 fF. The timing models keep that driver on every
-input, because ``set_input_transition`` in ``flow/write_views.tcl`` does not remove a driving
-cell in OpenSTA. On ``core_clk`` it adds about 31 ps at SS and 16 ps at FF to every arc of the
-model. A parent that times its own driver into the model counts a driver twice.
+wire and pins on an output must stay within 5 fF. The timing models are written without that
+driver, from a session that reads the function constraints with no driving cell, because
+``write_timing_model`` counts the driving cell of each input, the clock pins' too, into every arc.
+The parent times its own drivers into the model. The SDC views keep the driver as sign-off reads
+it.
 
 Clocks
 ------
@@ -412,7 +413,8 @@ Hand-off views
 ``make views`` writes, from the final database:
 
 - the GDS, the abstract (LEF), the netlist and the extracted SPEF,
-- a timing model (Liberty) of the func mode at SS, TT and FF,
+- a timing model (Liberty) of the func mode at SS, TT and FF, each from a session with one
+  corner loaded and without port drivers,
 - the early and late arrival of each clock at the reference register of the port budgets, at
   SS, TT and FF (``rukbat_nr_CORNER_arrivals.txt``, in ps),
 - the SDC of both modes at each corner, with the reference pins of the port budgets resolved.
@@ -421,9 +423,13 @@ The port budgets count from the clock pin of the register nearest the mean arriv
 timing models carry only the earliest and latest arrival of the tree. A parent clocks its port
 registers at the reference arrival of its corner, at the late figure where a register launches a
 setup path into the block or captures a hold path from it, and at the early figure otherwise.
-Like the models, these arrivals count from a ``BUFx4_ASAP7_75t_R`` at the clock pin.
+Like the models, these arrivals count from the clock pin with no driver.
 
 The shift mode has constraints but no timing model. The scan chain file is not among the views.
+The abstract, the models, the arrivals and the SDC views are committed in views/ and compared
+with the rebuilt ones in every sign-off run. The GDS, the netlist and the parasitics of each
+corner are rebuilt by ``make signoff``, and ``make release`` gathers them in ``build/release``
+with their SHA-256.
 
 Abstract check
 --------------
@@ -461,57 +467,89 @@ copy fails on its own line and on no line that the unchanged views pass. Both ta
 views folder as ``ABSTRACT_VIEWS`` (default ``build/views``) and the folder of the arrivals as
 ``ABSTRACT_ARRIVALS`` (default the views folder).
 
-Trial run
-~~~~~~~~~
+Run on the release views
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check has been run on trial views only, not on the final views. They were written by
-``flow/write_views.tcl`` from the clock tree database of the rebuild (``4_cts.odb``) with
-parasitics estimated from the placement, because that database has no SPEF. Every check passed
-(32 of 32), and each of the four broken copies failed on its own line alone, the raised arcs at
--20.0 ps. To see how far the models stand from the block, we timed the same ports in the block
-itself, on the same database and estimate, with ``constraints/func.sdc`` as sign-off reads it.
+On the views of run 08 (``make views`` at the commit that holds them in views/), every check
+passed (``ABSTRACT CHECK PASS``, 32 of 32), and each of the four broken copies failed on its own
+line alone (``ABSTRACT CHECK ON BROKEN VIEWS PASS``), the raised arcs at -20.0 ps. The slacks
+below are those with the parent's side of each port held to its budget.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - budget (ps)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``amb_tdata[0]`` (in)
+     - 400
+     - +234.7
+     - +39.0
+   * - ``out_tready`` (in)
+     - 310
+     - +170.8
+     - +35.0
+   * - ``hwdata[0]`` (in)
+     - 1250
+     - +844.6
+     - +32.7
+   * - ``amb_tready`` (out)
+     - 400
+     - +279.9
+     - +41.2
+   * - ``out_tdata[0]`` (out)
+     - 310
+     - +409.6
+     - +17.4
+   * - ``hrdata[0]`` (out)
+     - 1250
+     - +401.6
+     - +411.4
+
+Trial comparison with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the release views existed, the check ran on trial views written from the clock tree
+database of the rebuild (``4_cts.odb``) with parasitics estimated from the placement, and with
+the port drivers still in the models. We timed the same ports in the block itself on that
+database, with ``constraints/func.sdc`` as sign-off reads it. This comparison has not been
+repeated on the release views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
      - setup at SS, parent (ps)
      - setup at SS, block (ps)
      - hold at FF, parent (ps)
      - hold at FF, block (ps)
    * - ``amb_tdata[0]`` (in)
-     - 400
      - +226.5
      - +200.1
      - +25.6
      - +8.8
    * - ``out_tready`` (in)
-     - 310
      - +156.9
      - +126.1
      - +9.1
      - -7.4
    * - ``hwdata[0]`` (in)
-     - 1250
      - +847.3
      - +821.2
      - +31.7
      - +20.8
    * - ``amb_tready`` (out)
-     - 400
      - +264.9
      - +317.2
      - +41.4
      - +62.3
    * - ``out_tdata[0]`` (out)
-     - 310
      - +373.5
      - +418.9
      - +32.0
      - +58.9
    * - ``hrdata[0]`` (out)
-     - 1250
      - +436.1
      - +464.7
      - +361.0
@@ -520,14 +558,14 @@ itself, on the same database and estimate, with ``constraints/func.sdc`` as sign
 The differences come from the models, not from the parent:
 
 - ``write_timing_model`` sets the derates aside, so the setup and hold arcs at the inputs carry
-  no OCV of the block's own path and tree. The parent reads the inputs 26 to 31 ps better than
-  the block at SS and 11 to 17 ps better at FF. Hold through ``out_tready`` passes in the parent
-  (+9.1 ps) where the block itself misses by 7.4 ps on this database.
+  no OCV of the block's own path and tree. The parent read the inputs 26 to 31 ps better than
+  the block at SS and 11 to 17 ps better at FF. Hold through ``out_tready`` passed in the parent
+  (+9.1 ps) where the block itself missed by 7.4 ps on that unrouted database.
 - The parent derates the whole clock-to-output arc, tree included, and has no common path with
   the block's reference register to credit back. The outputs read 29 to 52 ps worse than the
   block at SS and 21 to 27 ps worse at FF.
 - A clock-to-output arc has one value at each corner, that of the latest path. ``hrdata[0]`` is
-  muxed from many registers, so its hold at FF reads +361.0 ps in the parent and +106.0 ps in
+  muxed from many registers, so its hold at FF read +361.0 ps in the parent and +106.0 ps in
   the block.
 
 The check therefore shows that the views agree with the budgets to within these margins. It

@@ -1,0 +1,152 @@
+# SLEW ECO ON THE ROUTED DATABASE
+# Nets whose loads see more than 90% of the slew limit at SS on the extracted routing get one
+# buffer for each cluster of loads. The new cells are placed with every other cell locked, only
+# the changed nets lose their wires, and the router then routes those nets alone.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform/lib/NLDM
+set out $::env(ECO_DIR)
+set_thread_count $::env(ECO_THREADS)
+
+# LIBRARIES
+foreach vt {L R SL} {
+  foreach stem {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $library_dir/asap7sc7p5t_[format $stem ${vt}VT SS]
+  }
+}
+read_liberty $library_dir/fakeram_256x64.lib
+
+# DESIGN AND CONSTRAINTS
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+source [file dirname [info script]]/upper_layer_rc.tcl
+set_propagated_clock [all_clocks]
+read_spef $out/before.spef
+
+# NETS OVER 90% OF THE LIMIT
+# Sign-off's limit is Liberty's 320 ps. A design limit of 288 ps makes the violator report list
+# every pin within 10% of it.
+set limit 288
+set_max_transition $limit [current_design]
+report_check_types -max_slew -violators -digits 1 > $out/slew_before.txt
+set block [ord::get_db_block]
+set nets {}
+set stream [open $out/slew_before.txt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+}
+close $stream
+puts "eco_slew: [llength $nets] nets over $limit ps at SS"
+if {[llength $nets] == 0} {
+  exit
+}
+
+# CLUSTERS OF LOADS
+# Loads are binned on a 20 um grid, and a bin of more than 24 loads is cut into runs of 24 along x.
+# Each cluster gets a BUFx4f at its centre, driven by the net's own driver.
+proc eco_db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_slew: instance $name not found"
+  }
+  return $inst
+}
+
+set buffer_cell BUFx4f_ASAP7_75t_R
+set bin 20000
+set most 24
+set groups {}
+foreach name $nets {
+  set bins [dict create]
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    lassign [[eco_db_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y $pin]
+  }
+  dict for {key loads} $bins {
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $most} {
+      lappend groups [list $name [lrange $loads $first [expr {$first + $most - 1}]]]
+    }
+  }
+}
+puts "eco_slew: [llength $groups] load clusters"
+
+# INSERTION
+remove_fillers
+source $platform/fastroute.tcl
+global_route -start_incremental
+set touched $nets
+set count 0
+foreach group $groups {
+  lassign $group name loads
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load x y pin
+    lappend pins $pin
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads] / 1000.0}]
+  set y [expr {$sum_y / [llength $loads] / 1000.0}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+  lappend touched eco_slew_net_$count
+  incr count
+}
+puts "eco_slew: $count buffers inserted"
+
+# PLACEMENT OF THE NEW CELLS
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+foreach name [lsort -unique $touched] {
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL"} {
+    set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$db_net eq "NULL"} {
+    error "eco_slew: net $name not found"
+  }
+  set wire [$db_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators -digits 1 > $out/slew_global_route.txt
+puts "eco_slew: [llength [regexp -all -inline {\(VIOLATED\)} [read [open $out/slew_global_route.txt]]]] pins over $limit ps on the global routes"
+detailed_route -output_drc $out/eco_slew_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# FILL AND SUPPLIES
+filler_placement $::env(ECO_FILL_CELLS)
+source [file dirname [info script]]/global_connect.tcl
+write_db $out/5_route.odb
+puts "eco_slew: written"
