@@ -88,7 +88,6 @@ puts "eco_slew: [llength $groups] load clusters"
 remove_fillers
 source $platform/fastroute.tcl
 global_route -start_incremental
-set touched $nets
 set count 0
 foreach group $groups {
   lassign $group name loads
@@ -105,18 +104,24 @@ foreach group $groups {
   set y [expr {$sum_y / [llength $loads] / 1000.0}]
   insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
     -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
-  lappend touched eco_slew_net_$count
   incr count
 }
 puts "eco_slew: $count buffers inserted"
 
 # PLACEMENT OF THE NEW CELLS
+# insert_buffer puts the instance's hierarchy in front of the name and a number after it.
 set locked {}
+set added {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_buffer_* [$inst getName]]} {
+  if {[string match *eco_slew_buffer_* [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $added] != $count} {
+  error "eco_slew: [llength $added] new buffers found, $count inserted"
 }
 detailed_placement
 foreach inst $locked {
@@ -125,25 +130,28 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING OF THE CHANGED NETS
-foreach name [lsort -unique $touched] {
-  set db_net [$block findNet $name]
-  if {$db_net eq "NULL"} {
-    set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+# The input net of each new buffer is a net that was split, and its output net is new.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set db_net [$iterm getNet]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+      dict set touched [$db_net getName] $db_net
+    }
   }
-  if {$db_net eq "NULL"} {
-    error "eco_slew: net $name not found"
-  }
+}
+dict for {name db_net} $touched {
   set wire [$db_net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+puts "eco_slew: [dict size $touched] nets to route again"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1 > $out/slew_global_route.txt
 puts "eco_slew: [llength [regexp -all -inline {\(VIOLATED\)} [read [open $out/slew_global_route.txt]]]] pins over $limit ps on the global routes"
-detailed_route -output_drc $out/eco_slew_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $out/eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL AND SUPPLIES
 filler_placement $::env(ECO_FILL_CELLS)
