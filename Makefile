@@ -96,7 +96,8 @@ eco: route
 	ECO_DIR=$(FINAL_RESULTS) openroad -exit -no_init flow/eco_apply.tcl
 	ECO_DIR=$(FINAL_RESULTS) ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	openroad -exit -no_init flow/eco_slew.tcl 2>&1 | tee $(FINAL_RESULTS)/eco_slew.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_LOG=$(FINAL_RESULTS)/eco_slew.log stdbuf -oL -eL openroad -exit -no_init flow/eco_slew.tcl 2>&1 \
+	| tee $(FINAL_RESULTS)/eco_slew.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc
 
 # FINAL DATABASE AND GDS

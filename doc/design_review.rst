@@ -292,9 +292,11 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        reason written beside it. Sign-off holds ``scan_en`` low by case analysis and reads
        neither line.
      - run 07: global route again with no slew miss, and sign-off electrical passes. Run 07
-       took the fix by hand, in a first form (an hclk budget and a cut) for the tree stage and
-       global routing and in the committed form from the ECO stage on. A build with the
-       committed form throughout is open until ``make signoff`` runs from a clean checkout
+       took the fix by hand. Run 08, the committed form throughout from a clean checkout, is
+       not cured: global routing left 71 scan enable pins over the limit, and sign-off
+       electrical failed with 79 at SS (worst 469.4 ps). Repair timing still worked on paths
+       from ``scan_en`` to the test enables of leaf clock gates (runs/run08_release.rst). The
+       ECO stage's slew step (``flow/eco_slew.tcl``) answers the symptom; open
    * - DR-26
      - low
      - The ECO stage read run 07's routed database at hold -0.9 ps at FF, on a scan link from

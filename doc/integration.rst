@@ -574,21 +574,22 @@ does not replace the block's own sign-off at its ports.
 Open items
 ----------
 
-- The design is not signed off. Sign-off fails on electrical (44 pins up to 50 ps over the
-  320 ps slew limit at SS in run 06b) and on the comparison of the final netlist with the RTL
-  (8 ``hrdata`` outputs, cause not found). The repair margins for the slew misses are committed
-  and have not been run.
-- The largest ``core_clk`` insertion is 351.9 ps at SS, 1.9 ps over the specification's limit.
+- The design is not signed off. The rebuild from a clean checkout (run 08) failed sign-off on
+  electrical, with scan enable pins up to 469.4 ps against the 320 ps slew limit at SS. The
+  ECO stage's slew step that buffers those nets has not finished on that database yet.
+- The views in views/ come from run 08's final database before the slew step. The step adds
+  buffers on scan enable nets only, which the function mode holds constant, but the views will
+  be written again from the database that passes sign-off.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
   (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
-- The synthesis has 84,517 logic cells, about 1.7 times the 50,000 planned.
+- A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can be lost when the
+  reset meets a copy request still crossing to the fabric side, and the next stripe then runs
+  on the old tables (DR-29). No software workaround has been tested.
+- The synthesis has 86,801 logic cells, about 1.7 times the 50,000 planned.
 - SRAM paths and power rest on a typical-only view (see SRAM timing view).
 - Capture with ``test_mode`` high is not a constrained mode, and both clocks shifting at once
   has not been simulated.
 - The split of the 3% IR-drop budget between the block and the parent is not agreed.
 - The scan chain file is not among the hand-off views.
-- The pin position, clock insertion and supply strap tables above are filled in from the final
-  run.
-- The abstract check has run on trial views of the clock tree database, not on the final views.
-- The timing models carry no OCV, keep the ``BUFx4_ASAP7_75t_R`` driver of every input and give
-  the latest clock-to-output path for hold as well (see Abstract check).
+- The timing models carry no OCV and give the latest clock-to-output path for hold as well
+  (see Abstract check).

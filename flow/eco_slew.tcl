@@ -151,7 +151,26 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1 > $out/slew_global_route.txt
 puts "eco_slew: [llength [regexp -all -inline {\(VIOLATED\)} [read [open $out/slew_global_route.txt]]]] pins over $limit ps on the global routes"
-detailed_route -output_drc $out/eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin of an untouched net that finds no access point next to the old
+# wires (DRT-1231). That net then loses its wires too, and the router runs again. The pin is read
+# from this session's own log, which the Makefile writes line by line.
+set attempts 0
+while {[catch {detailed_route -output_drc $out/eco_slew_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set log [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {[incr attempts] > 4 || [llength $pins] == 0} {
+    error "eco_slew: detailed routing failed: $message"
+  }
+  set pin [lindex $pins end]
+  set inst [eco_db_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set db_net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+  set wire [$db_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco_slew: [$db_net getName] loses its wires for $pin, routing again"
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(ECO_FILL_CELLS)

@@ -99,6 +99,17 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,255
      - ``run07_closure.rst``
+   * - 08
+     - 623f01e, frozen RTL, ``make signoff`` from a fresh clone of 35d76b8
+     - final database and GDS; sign-off failed on electrical (scan enable slew), stopped after
+       27 checks
+     - +35.1 (ECO's extraction)
+     - 0
+     - +7.0 (ECO's extraction)
+     - 0
+     - 0
+     - 15,449 (design area less the macros)
+     - ``run08_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and

@@ -1,0 +1,98 @@
+Run 08: rebuild from a clean checkout, and the slew ECO
+======================================================
+
+Run 08 is ``make signoff`` from a fresh clone of commit 35d76b8 with an empty build folder, at
+the Makefile's eight threads. It rebuilt the frozen RTL (623f01e) through every stage with the
+committed scripts alone, so the two SDC steps that run 07 took by hand are now made by the
+flow. Run 08e is the same database after the slew ECO stage that this run made necessary
+(commit a6d07fe), restarted from the ECO stage.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis
+     - 3 min 25 s
+     -
+   * - floorplan, placement
+     - 16 min
+     - global placement 6 min 27 s
+   * - clock tree
+     - 10 min
+     -
+   * - global route with repair
+     - 22 min
+     - no overflow, 21.5% of the resources, 1,932 hold buffers
+   * - detailed route
+     - 1 h 19 min
+     - 0 markers, 662,822 um of wire, peak 37.3 GB
+   * - ECO, final, GDS, views
+     - 9 min
+     - 6 cells faster, 125 slower
+   * - sign-off, stopped after 41 min
+     - (see below)
+     - electrical failed
+
+The ECO's own extraction read setup at SS +16.0 ps before and +35.1 ps after its swaps, and
+hold at FF +2.4 ps before and +7.0 ps after. The final report gives 25,983 um2 of design area
+(62% utilization, macros included).
+
+Sign-off of run 08
+------------------
+
+Sign-off ran 27 of its checks before we stopped it. Every one passed or had nothing to judge
+except electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 454 s
+         fail slew/func/SS: 79 pins over; worst u_window_unit/g_flash_row[0].u_row/row_pixels[134]$_DFFE_PP_/SE 0.4694 ns (at most 0.32)
+         fail slew/func/FF: 90 pins over; worst u_window_unit/g_flash_row[0].u_row/row_pixels[134]$_DFFE_PP_/SE 0.4843 ns (at most 0.32)
+
+The shift mode failed on the same pins. lock, placement, size, structure, design, bench,
+coverage, equiv, grid, crossings, lvs, parasitics, slack, corners, rtl, exceptions,
+constrained, clocks, sdc, macros, power, routing and ir passed (frozen, rebuilt and antenna not
+applicable). Seven checks, among them drc, gatesim and mutants, had not reported when the run
+was stopped, 41 minutes in, to free the memory that the slew ECO needed: its first attempt,
+beside sign-off, was ended by the kernel for lack of memory in detailed routing (34 GB). The
+own checks of ``make signoff`` did not run on run 08 for the same reason.
+
+Cause
+-----
+
+Global routing had already reported 71 pins over the limit, all scan enables. The worst net
+holds 82 scan enables and clock-gate test enables of the window unit and the line buffers,
+driven by one BUFx16f over 38 x 51 um. The repair before it had mended 23 other nets. Then
+repair_timing worked on setup paths from ``scan_en`` to the test enables of copied leaf clock
+gates (worst -79.6 ps, at ``u_block_matcher/g_flash[10].u_row/_599__leaf5/SE``), which sign-off
+never times because it holds ``scan_en`` low. It removed one buffer, resized nine gates and
+inserted 1,932 hold buffers. We did not find which of these steps left the net undivided. The
+flow still times ``scan_en`` to core_clk, and taking that timing out of the flow's SDC is the
+likely cure at the cause. We have not made it, so that the routed database stays the one that
+the committed scripts rebuild.
+
+Fix
+---
+
+The ECO stage now ends with ``flow/eco_slew.tcl``. Nets whose loads come within 10% of the
+slew limit at SS, on the ECO's extraction, get one BUFx4f for each cluster of loads (a 20 um
+grid, at most 24 loads a cluster), placed with every other cell locked. Only the split and the
+new nets lose their wires, and the router then runs on the whole block.
+
+.. code-block:: text
+
+   eco_slew: 4 nets over 288 ps at SS
+   eco_slew: 21 load clusters
+   eco_slew: 21 buffers inserted
+   eco_slew: 25 nets to route again
+   eco_slew: 0 pins over 288 ps on the global routes
+
+Run 08e
+-------
+
+*In progress.*
