@@ -62,6 +62,31 @@ was stopped, 41 minutes in, to free the memory that the slew ECO needed: its fir
 beside sign-off, was ended by the kernel for lack of memory in detailed routing (34 GB). The
 own checks of ``make signoff`` did not run on run 08 for the same reason.
 
+Own checks on run 08's final database
+-------------------------------------
+
+These ran from the working checkout, at commits 79dab28 to d2f97f0, on run 08's final database
+before the slew step, beside sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make idle-power``
+     - IDLE POWER PASS, 3.1% (1.33 mW idle, 42.6 mW full load, standard cells at TT), build
+       707 s with the bench's coroutine unit at -O0
+   * - ``make clock-report`` (clock part)
+     - core_clk 260.2 to 328.0 ps, skew 67.7 ps at SS, 179.1 to 226.0 ps, skew 46.9 ps at FF;
+       hclk 203.0 to 226.9 ps at SS, 131.6 to 143.7 ps at FF; within 350 ps and 80 ps
+   * - ``make abstract-check``
+     - ABSTRACT CHECK PASS, 32 of 32, on views written with the models' port drivers taken out
+   * - ``make abstract-check-bad``
+     - each of the four broken copies failed on its own line
+
+The idle-power build took 1,092 s with the whole bench optimised on a placed database earlier
+in the session, and 745 s with the split build, with the same figures.
+
 Cause
 -----
 
