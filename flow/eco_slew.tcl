@@ -151,6 +151,23 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1 > $out/slew_global_route.txt
 puts "eco_slew: [llength [regexp -all -inline {\(VIOLATED\)} [read [open $out/slew_global_route.txt]]]] pins over $limit ps on the global routes"
+# Pins that stopped the router in an earlier attempt on this database lose their nets' wires
+# before it starts.
+set known [open [file dirname [info script]]/eco_slew_pins.txt]
+foreach pin [split [read $known] \n] {
+  if {$pin eq "" || [string match #* $pin]} {
+    continue
+  }
+  set inst [eco_db_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set db_net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+  set wire [$db_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco_slew: [$db_net getName] loses its wires for $pin"
+}
+close $known
+
 # The router can stop on a pin of an untouched net that finds no access point next to the old
 # wires (DRT-1231). That net then loses its wires too, and the router runs again. The pin is read
 # from this session's own log, which the Makefile writes line by line.
