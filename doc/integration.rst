@@ -576,10 +576,8 @@ Open items
 
 - The design is not signed off. The rebuild from a clean checkout (run 08) failed sign-off on
   electrical, with scan enable pins up to 469.4 ps against the 320 ps slew limit at SS. The
-  ECO stage's slew step that buffers those nets has not finished on that database yet.
-- The views in views/ come from run 08's final database before the slew step. The step adds
-  buffers on scan enable nets only, which the function mode holds constant, but the views will
-  be written again from the database that passes sign-off.
+  ECO stage's slew step buffered those nets (run 08e), whose sign-off had not finished when
+  this was written. The views in views/ come from run 08e.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
   (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
 - A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can be lost when the

@@ -117,7 +117,15 @@ new nets lose their wires, and the router then runs on the whole block.
    eco_slew: 25 nets to route again
    eco_slew: 0 pins over 288 ps on the global routes
 
+The first attempt stopped in the router's second pass on a pin of an untouched net that found
+no access point (``DRT-1231``, ``u_table_copy/spatial_table[95]$_SDFFE_PP0P_/SI``). The step now
+clears the wires of such a net and routes again, and the pin is listed in
+``flow/eco_slew_pins.txt`` so that its net is cleared before the first attempt on this database.
+The second attempt routed in 38 min 34 s (peak 36.8 GB) and ended with no marker, 663,010 um of
+wire. The final report then counted no slew, capacitance or fanout miss on the flow's own
+extraction, setup +35.4 ps at SS, and 25,986 um2 of design area.
+
 Run 08e
 -------
 
-*In progress.*
+*Sign-off in progress.*
