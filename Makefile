@@ -46,6 +46,7 @@ clock-report-cts:
 # The final report also writes doc/clock_report.rst with the power figures of make idle-power, and
 # writes it when a limit is missed, so that the document shows the miss. The target then fails.
 CLOCK_JSON := build/clock_report.json
+RUN ?= an unnamed run
 POWER_JSON := build/idle_power/idle_power.json
 
 clock-report: $(FINAL_RESULTS)/6_final.odb
@@ -57,7 +58,7 @@ clock-report: $(FINAL_RESULTS)/6_final.odb
 	exit $$status
 
 doc/clock_report.rst: $(CLOCK_JSON) $(POWER_JSON) scripts/clock_report_doc.py
-	python3 scripts/clock_report_doc.py --clock $(CLOCK_JSON) --power $(POWER_JSON) --out $@
+	python3 scripts/clock_report_doc.py --clock $(CLOCK_JSON) --power $(POWER_JSON) --out $@ --run "$(RUN)"
 
 $(CLOCK_JSON):
 	@echo "CLOCK REPORT DOCUMENT FAIL: $@ does not exist, scripts/clock_report.py wrote none"; exit 1
