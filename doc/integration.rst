@@ -202,7 +202,7 @@ Each clock has its own tree inside the block. Six root gates sit on ``core_clk``
 clock pins are clocked about 30 ps ahead of their port registers. The timing models carry the
 tree with zero source latency, so the parent balances its own tree to the block's insertion. The
 figures below come from ``make clock-report`` on the extracted final database. Run 06b is given
-beside the final run for comparison.
+beside run 08e, the final database, for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -211,30 +211,31 @@ beside the final run for comparison.
      - run 06b insertion (ps)
      - run 06b mean (ps)
      - run 06b skew (ps)
-     - final run insertion, mean and skew (ps)
+     - run 08e insertion, mean and skew (ps)
    * - ``core_clk``, SS
      - 282.7 to 351.9
      - 327.2
      - 69.2
-     - *from the final run*
+     - 262.7 to 330.5, mean 307.3, skew 67.8
    * - ``core_clk``, FF
      - 192.7 to 236.3
      - 220.9
      - 43.6
-     - *from the final run*
+     - 181.6 to 228.6, mean 208.3, skew 47.0
    * - ``hclk``, SS
      - 208.4 to 226.3
      - 216.7
      - 17.9
-     - *from the final run*
+     - 203.3 to 227.6, mean 221.1, skew 24.3
    * - ``hclk``, FF
      - 128.4 to 150.2
      - 136.4
      - 21.8
-     - *from the final run*
+     - 131.9 to 144.4, mean 139.0, skew 12.5
 
-The specification limits skew to 80 ps and insertion to 350 ps. Run 06b misses the insertion
-limit by 1.9 ps at SS on a leaf of the block matcher (see Open items).
+The specification limits skew to 80 ps and insertion to 350 ps. Run 06b missed the insertion
+limit by 1.9 ps at SS on a leaf of the block matcher, and run 08e meets both with 19.5 ps and
+12.2 ps to spare. The clock report (doc/clock_report.rst) gives every branch and SRAM pin.
 
 Resets
 ------
@@ -467,11 +468,11 @@ copy fails on its own line and on no line that the unchanged views pass. Both ta
 views folder as ``ABSTRACT_VIEWS`` (default ``build/views``) and the folder of the arrivals as
 ``ABSTRACT_ARRIVALS`` (default the views folder).
 
-Run on the release views
-~~~~~~~~~~~~~~~~~~~~~~~~
+Run on the final views
+~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of run 08 (``make views`` at the commit that holds them in views/), every check
-passed (``ABSTRACT CHECK PASS``, 32 of 32), and each of the four broken copies failed on its own
+On the views of run 08e (``make views`` on its final database, the copies in views/), every
+check passed (``ABSTRACT CHECK PASS``, 32 of 32), and each of the four broken copies failed on its own
 line alone (``ABSTRACT CHECK ON BROKEN VIEWS PASS``), the raised arcs at -20.0 ps. The slacks
 below are those with the parent's side of each port held to its budget.
 
@@ -484,37 +485,37 @@ below are those with the parent's side of each port held to its budget.
      - hold at FF (ps)
    * - ``amb_tdata[0]`` (in)
      - 400
-     - +234.7
-     - +39.0
+     - +234.0
+     - +38.8
    * - ``out_tready`` (in)
      - 310
-     - +170.8
-     - +35.0
+     - +170.0
+     - +34.9
    * - ``hwdata[0]`` (in)
      - 1250
-     - +844.6
-     - +32.7
+     - +845.0
+     - +34.3
    * - ``amb_tready`` (out)
      - 400
-     - +279.9
-     - +41.2
+     - +279.0
+     - +41.1
    * - ``out_tdata[0]`` (out)
      - 310
-     - +409.6
-     - +17.4
+     - +408.8
+     - +17.3
    * - ``hrdata[0]`` (out)
      - 1250
-     - +401.6
-     - +411.4
+     - +400.7
+     - +413.7
 
 Trial comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the release views existed, the check ran on trial views written from the clock tree
+Before the final views existed, the check ran on trial views written from the clock tree
 database of the rebuild (``4_cts.odb``) with parasitics estimated from the placement, and with
 the port drivers still in the models. We timed the same ports in the block itself on that
 database, with ``constraints/func.sdc`` as sign-off reads it. This comparison has not been
-repeated on the release views.
+repeated on the final views.
 
 .. list-table::
    :header-rows: 1
