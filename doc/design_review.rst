@@ -34,7 +34,7 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - bench runs ``test=backpressure`` (inputs idle after the last beat, input pause with an
        output beat held, every held beat checked unchanged until taken) and ``test=idle`` (a
        drained stripe, then no output activity). Idle power after the drain was 3.9% of full
-       load on run 06b (``make idle-power``) and is not measured on run 07 (DR-28): open
+       load on run 06b and 3.1% on run 08e (``make idle-power``, doc/clock_report.rst)
    * - DR-2
      - high
      - Flops behind a closed root gate see no edge during a synchronous reset, so
@@ -205,7 +205,8 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        output, 3,023 cycles per 1000 pixels each). On run 06b the image-like window drew 42.7 mW
        of standard-cell power (``make idle-power``) and the random window 45.5 mW of cells
        (sign-off power), figures from two different tools. Sign-off ir on run 07 takes the
-       random window (1.34%). The image-like window is not measured on run 07 (DR-28): open
+       random window (1.34%, and 1.92% on run 08e). On run 08e the image-like window drew
+       42.6 mW of cells (``make idle-power``)
    * - DR-19
      - low
      - The effect of clearing ENABLE, or of ``hresetn`` alone, during a stripe was not stated,
@@ -307,7 +308,8 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - run 07, sign-off slack: hold +4.7 ps at FF on that link. This is 0.3 ps short of the
        +5 ps that the closure work aimed at, which stays open, and above the specification's
        bar of 0. Setup reads +18.6 ps in ``make worst-paths`` against the +20 ps aim, and
-       +26.1 ps in sign-off
+       +26.1 ps in sign-off. Run 08e, sign-off slack: hold +8.9 ps at FF and setup +35.4 ps at
+       SS, both aims met
    * - DR-27
      - medium
      - After the flop swaps of run 07, the ECO stage's own two-corner session reads setup at
@@ -321,10 +323,11 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - The idle-power check did not complete on run 07. Its Verilator build of the final
        netlist ran past the script's 1,800 s limit three times (IDLE POWER FAIL), and one
        translation unit of 99 MB was still compiling after 24 minutes with 8.8 GB.
-     - ``scripts/idle_power`` splits the netlist's evaluation into small functions and files.
-       This has not been run yet.
-     - open, in signoff/pending. Run 06b measured 3.9% (1.67 of 42.7 mW, ``make idle-power``).
-       The clock report document, which takes these figures, is not written
+     - The unsplittable unit was the bench's task sequence, a coroutine of about half a million
+       lines. ``scripts/idle_power`` compiles units past 20 MB without optimisation and splits
+       the rest.
+     - ``make idle-power`` on run 08e: IDLE POWER PASS, 3.1% (1.33 of 42.6 mW), build 848 s.
+       doc/clock_report.rst is written from it
    * - DR-29
      - medium
      - A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` is lost when

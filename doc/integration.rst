@@ -575,10 +575,9 @@ does not replace the block's own sign-off at its ports.
 Open items
 ----------
 
-- The design is not signed off. The rebuild from a clean checkout (run 08) failed sign-off on
-  electrical, with scan enable pins up to 469.4 ps against the 320 ps slew limit at SS. The
-  ECO stage's slew step buffered those nets (run 08e), whose sign-off had not finished when
-  this was written. The views in views/ come from run 08e.
+- Run 08e passes sign-off and every own check, and the views in views/ come from it. It is
+  run 08's clean build restarted from the ECO stage with the new slew step, so a single
+  ``make signoff`` from a clean checkout of that commit, the release criterion, has not run.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
   (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
 - A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can be lost when the

@@ -110,6 +110,16 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,449 (design area less the macros)
      - ``run08_release.rst``
+   * - 08e
+     - 623f01e, frozen RTL, run 08's build from the ECO stage with the slew step (9569ad3)
+     - final database and GDS, SIGNOFF PASS, every own check passing
+     - +35.4 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 15,244
+     - ``run08_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and

@@ -128,4 +128,83 @@ extraction, setup +35.4 ps at SS, and 25,986 um2 of design area.
 Run 08e
 -------
 
-*Sign-off in progress.*
+``make final`` and ``make views`` then ran on the new routed database, and the views in views/
+were renewed from it (commit 9569ad3). The complete sign-off run on that one database, ``signoff
+run signoff/rukbat_nr.toml -j 6 --record`` at commit 9569ad3, took 86 minutes beside the own
+checks and a second sign-off run, and ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 530 s
+   PASS  rebuilt      13 of 13 items passed, 0 s
+   SIGNOFF PASS rukbat_nr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check of ``make -k own-checks`` passed on the same database: XCHECK PASS, SYNC SKEW
+PASS, SCAN SHIFT PASS, CELL SHARES PASS, IDLE POWER PASS and the clock report (both limits met,
+doc/clock_report.rst written). ``make abstract-check`` passed on its views (32 of 32), and
+``make abstract-check-bad`` saw each of its four broken copies fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 07
+     - run 08
+     - run 08e
+     - limit or aim
+   * - pins over the slew limit at SS (worst)
+     - 0 (314.2 ps)
+     - 79 (469.4 ps)
+     - 0 (287.3 ps)
+     - 320 ps
+   * - setup slack at SS
+     - +26.1 ps
+     - met
+     - +35.4 ps
+     - +20 ps aim
+   * - hold slack at FF
+     - +4.7 ps
+     - met
+     - +8.9 ps
+     - +5 ps aim, 0 limit
+   * - core_clk insertion at SS, skew at SS / FF
+     - 327.2 ps, 61.6 / 43.2 ps
+     - 328.0 ps, 67.7 / 46.9 ps
+     - 330.5 ps, 67.8 / 47.0 ps
+     - 335 ps aim, 72 ps aim
+   * - static IR drop, VDD / VSS
+     - 1.34% / 1.24%
+     - passed
+     - 1.92% / 1.84%
+     - 3%
+   * - SLVT share, hold-buffer share
+     - 23.72%, 6.39%
+     -
+     - 23.62%, 6.38%
+     - 32%, 10%
+   * - idle against full load at TT
+     - not measured
+     - 3.1%
+     - 3.1% (1.33 of 42.6 mW)
+     - 15%
+   * - power at the random-pixel window
+     - 93.1 mW
+     -
+     - 92.8 mW (47.4 mW SRAM)
+     -
+
+Run 08's "met" and "passed" are sign-off's verdicts on items whose figures were not kept when
+the run was stopped. IR drop rose from run 07 to run 08e on both rails; we have not traced it.
+The three SPEF files that sign-off extracted are identical, since one set of RC rules serves
+every corner (its own note).
+
+``signoff run signoff/rukbat_nr.toml --release`` ran on the same database beside it, with its
+own output folder; its verdict is in the README.
+
+What was not run
+----------------
+
+- ``make signoff`` in one go from a fresh clone of the commit that holds the slew step. Run 08e
+  restarted from the ECO stage of run 08's build, whose earlier stages the slew step does not
+  change, so the release criterion of a single clean run is not met.
+- The flow's timing of ``scan_en`` (the likely cause) is unchanged.
