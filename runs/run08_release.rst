@@ -193,6 +193,27 @@ doc/clock_report.rst written). ``make abstract-check`` passed on its views (32 o
      - 92.8 mW (47.4 mW SRAM)
      -
 
+Five worst setup paths at SS and hold paths at FF in the func mode (``make worst-paths`` on run
+08e's final database and the flow's SPEF, one corner a session). The hold figures read about
+2 ps better than sign-off's, whose extraction at FF takes min RC.
+
+.. code-block:: text
+
+   check startpoint                                   endpoint                                            slack levels largest stage delays (ps)
+   max   u_block_matcher/u_sad_engine/ambient[6][4]/QN u_block_matcher/u_sad_engine/pair_sum[0][10]/D     35.4 16  75.5 BUFx2_L, 64.4 OR3x2_SL
+   max   u_block_matcher/u_sad_engine/ambient[6][4]/QN u_block_matcher/u_sad_engine/pair_sum[0][9]/D      38.7 16  75.5 BUFx2_L, 67.2 OR5x1_SL
+   max   amb_tvalid                                    u_stream_in/disarmed/D                              41.4  9  49.0 OR4x1_SL, 40.2 BUFx6f_L
+   max   u_block_matcher/u_sad_engine/ambient[6][1]/QN u_block_matcher/u_sad_engine/pair_sum[1][8]/D      41.5 16  87.7 XNOR2x2_R, 74.9 AO31x2
+   max   u_block_matcher/u_sad_engine/ambient[6][7]/QN u_block_matcher/u_sad_engine/pair_sum[3][10]/D     45.9 16  71.2 BUFx2_L, 65.9 NAND2x1
+   min   u_line_buffers/write_data[3][1]/QN            u_block_matcher/g_ambient[5].u_row/words[41]/SI     10.8  1  15.0 BUFx2_R
+   min   u_tap_lanes/g_lane[1].u_lane/index_flash[8]/QN u_window_unit/tap_flash[22]/SI                     11.3  2  15.5 BUFx2_R, 11.8 BUFx2_R
+   min   u_line_buffers/write_data[3][18]/QN           u_block_matcher/g_ambient[5].u_row/words[101]/SI    11.3  1  14.5 BUFx2_R
+   min   u_line_buffers/read_data[257]/QN              u_block_matcher/g_ambient[2].u_row/words[71]/SI     11.5  0
+   min   u_window_unit/g_ambient_row[0].u_row/row_pixels[135]/QN u_block_matcher/g_ambient[6].u_row/words[95]/SI 11.6 2 14.5 BUFx2_R, 12.0 BUFx2_R
+
+(Register names are shortened by their ``$_DFF...`` suffix and cell names by ``_ASAP7_75t``.)
+The SAD engine's paths still carry 16 levels, and the plan's 600 ps logic rule is not met there.
+
 Run 08's "met" and "passed" are sign-off's verdicts on items whose figures were not kept when
 the run was stopped. IR drop rose from run 07 to run 08e on both rails; we have not traced it.
 The three SPEF files that sign-off extracted are identical, since one set of RC rules serves
