@@ -220,7 +220,9 @@ The three SPEF files that sign-off extracted are identical, since one set of RC 
 every corner (its own note).
 
 ``signoff run signoff/rukbat_nr.toml --release`` ran on the same database beside it, with its
-own output folder; its verdict is in the README.
+own output folder, and ended ``SIGNOFF PASS rukbat_nr: 30 passed; not applicable: frozen,
+antenna, levels, faults`` after 98 minutes, its record check within 2% of runs/signoff.csv. Its
+mutant survivors are those of runs/mutants.rst (2, 23, 93, 100).
 
 What was not run
 ----------------
