@@ -1,5 +1,5 @@
 Run 08: rebuild from a clean checkout, and the slew ECO
-======================================================
+=======================================================
 
 Run 08 is ``make signoff`` from a fresh clone of commit 35d76b8 with an empty build folder, at
 the Makefile's eight threads. It rebuilt the frozen RTL (623f01e) through every stage with the
