@@ -123,4 +123,4 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
-``density.png`` are run 07, drawn by ``make runs/placement.png runs/density.png``.
+``density.png`` are run 08e, drawn by ``make runs/placement.png runs/density.png``.

@@ -361,8 +361,10 @@ document, which takes its power figures from that check, is not written either.
 Pictures
 --------
 
-``runs/placement.png`` shows the final database's cells by unit and ``runs/density.png`` the
-placed cell area in 5 um bins (``make runs/placement.png runs/density.png``). The data flow runs
+``runs/placement.png`` showed the final database's cells by unit and ``runs/density.png`` the
+placed cell area in 5 um bins (``make runs/placement.png runs/density.png``). Both files have
+since been drawn again from run 08e's final database (runs/run08_release.rst), whose placement
+reads the same way. On run 07 the data flow ran
 west to east: the stream inputs at the west edge, the block matcher and the window unit in the
 band between the flash SRAM row (north) and the ambient SRAM row (south), the tap lanes east of
 them, divide and blend in the south-east towards the output pins on the east edge, and the AHB

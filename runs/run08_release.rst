@@ -224,6 +224,10 @@ own output folder, and ended ``SIGNOFF PASS rukbat_nr: 30 passed; not applicable
 antenna, levels, faults`` after 98 minutes, its record check within 2% of runs/signoff.csv. Its
 mutant survivors are those of runs/mutants.rst (2, 23, 93, 100).
 
+``runs/placement.png`` and ``runs/density.png`` are now drawn from run 08e's final database
+(``make runs/placement.png runs/density.png``). The placement is run 08's with the 21 slew buffers
+added, and the density map peaks at 92.1% in a 5 um bin (mean 49.1%).
+
 What was not run
 ----------------
 
