@@ -286,3 +286,25 @@ runs/placement.png: $(LAYOUT_CELLS)
 
 runs/density.png: $(LAYOUT_CELLS)
 	python3 scripts/layout_pictures.py --cells $(LAYOUT_CELLS) --density $@
+
+# ECO RTL
+# The RTL is frozen, so its fixes stand as patches in eco/ that are applied to a copy in the build
+# folder. Every bench run, the COMMIT sweep from the stripe offer, the late-capturing synchronisers
+# and the four-state check then run on that copy. ECO_PATCHES= runs the same on the frozen RTL.
+ECO_RTL := $(CURDIR)/build/eco_rtl
+ECO_PATCHES ?= eco/copy_race.patch
+ECO_RACE_RUN := +test=recovery +copy_race_first=0
+
+.PHONY: eco-rtl eco-rtl-check
+eco-rtl:
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp -r rtl design.json $(ECO_RTL)/
+	ln -s $(CURDIR)/tb $(CURDIR)/tests $(CURDIR)/scripts $(CURDIR)/signoff $(ECO_RTL)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_RTL) < $$patch || exit 1; done
+
+eco-rtl-check: eco-rtl
+	cd $(ECO_RTL) && $(CURDIR)/scripts/bench_runs --out bench --threads 3 --run "$(ECO_RACE_RUN)"; bench=$$?; \
+	$(CURDIR)/scripts/sync_skew --out sync_skew --threads 3 --run "$(ECO_RACE_RUN)"; skew=$$?; \
+	$(CURDIR)/scripts/xcheck --out xcheck; xcheck=$$?; \
+	echo "eco-rtl-check: bench runs exit $$bench, sync skew exit $$skew, xcheck exit $$xcheck"; \
+	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
