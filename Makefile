@@ -295,7 +295,7 @@ ECO_RTL := $(CURDIR)/build/eco_rtl
 ECO_PATCHES ?= eco/copy_race.patch
 ECO_RACE_RUN := +test=recovery +copy_race_first=0
 
-.PHONY: eco-rtl eco-rtl-check
+.PHONY: eco-rtl eco-rtl-check eco-rtl-synth
 eco-rtl:
 	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
 	cp -r rtl design.json $(ECO_RTL)/
@@ -308,3 +308,17 @@ eco-rtl-check: eco-rtl
 	$(CURDIR)/scripts/xcheck --out xcheck; xcheck=$$?; \
 	echo "eco-rtl-check: bench runs exit $$bench, sync skew exit $$skew, xcheck exit $$xcheck"; \
 	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
+
+# The register slave alone, from the frozen and the patched RTL, through the flow's synthesis
+# script. The flops that the patch adds or removes are listed by name.
+ECO_SYNTH := $(CURDIR)/build/eco_synth
+ECO_SYNTH_FILES := ahb_regs.sv sync_2ff.sv toggle_receiver.sv
+
+eco-rtl-synth: eco-rtl
+	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/frozen ahb_regs \
+		$(addprefix $(CURDIR)/rtl/,$(ECO_SYNTH_FILES))
+	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/patched ahb_regs \
+		$(addprefix $(ECO_RTL)/rtl/,$(ECO_SYNTH_FILES))
+	@echo "flops added:"; comm -13 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
+	@echo "flops removed:"; comm -23 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
+	@grep -H "Chip area for top module" $(ECO_SYNTH)/*/reports/asap7/ahb_regs/base/synth_stat.txt
