@@ -335,7 +335,11 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        fabric end arms on the low that it sees first and opens a copy for the stale request,
        which clears COMMIT. The next COMMIT then meets the core's own request and clears
        without a table load, so the next stripe runs on the old tables.
-     - None in the frozen RTL. A fix needs the fabric end to ignore a request until it has
-       seen it low for the synchroniser's depth after a reset, made as an ECO.
+     - None in the frozen RTL. A patch in eco/ makes the fabric end open no copy in the first
+       six ``hclk`` cycles after ``hresetn``, long enough for a request from before the reset to
+       leave its four flops, and drops the wait for a low request. It is to be applied to the
+       routed database as a functional ECO and is not in the layout.
      - open, in signoff/pending. ``test=recovery +copy_race_first=0`` fails at the points
-       where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst)
+       where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst).
+       On the patched copy it passes in ``make eco-rtl-check``, with late-capturing
+       synchronisers too, beside every other bench run
