@@ -286,3 +286,39 @@ runs/placement.png: $(LAYOUT_CELLS)
 
 runs/density.png: $(LAYOUT_CELLS)
 	python3 scripts/layout_pictures.py --cells $(LAYOUT_CELLS) --density $@
+
+# ECO RTL
+# The RTL is frozen, so its fixes stand as patches in eco/ that are applied to a copy in the build
+# folder. Every bench run, the COMMIT sweep from the stripe offer, the late-capturing synchronisers
+# and the four-state check then run on that copy. ECO_PATCHES= runs the same on the frozen RTL.
+ECO_RTL := $(CURDIR)/build/eco_rtl
+ECO_PATCHES ?= eco/copy_race.patch
+ECO_RACE_RUN := +test=recovery +copy_race_first=0
+
+.PHONY: eco-rtl eco-rtl-check eco-rtl-synth
+eco-rtl:
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp -r rtl design.json $(ECO_RTL)/
+	ln -s $(CURDIR)/tb $(CURDIR)/tests $(CURDIR)/scripts $(CURDIR)/signoff $(ECO_RTL)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_RTL) < $$patch || exit 1; done
+
+eco-rtl-check: eco-rtl
+	cd $(ECO_RTL) && $(CURDIR)/scripts/bench_runs --out bench --threads 3 --run "$(ECO_RACE_RUN)"; bench=$$?; \
+	$(CURDIR)/scripts/sync_skew --out sync_skew --threads 3 --run "$(ECO_RACE_RUN)"; skew=$$?; \
+	$(CURDIR)/scripts/xcheck --out xcheck; xcheck=$$?; \
+	echo "eco-rtl-check: bench runs exit $$bench, sync skew exit $$skew, xcheck exit $$xcheck"; \
+	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
+
+# The register slave alone, from the frozen and the patched RTL, through the flow's synthesis
+# script. The flops that the patch adds or removes are listed by name.
+ECO_SYNTH := $(CURDIR)/build/eco_synth
+ECO_SYNTH_FILES := ahb_regs.sv sync_2ff.sv toggle_receiver.sv
+
+eco-rtl-synth: eco-rtl
+	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/frozen ahb_regs \
+		$(addprefix $(CURDIR)/rtl/,$(ECO_SYNTH_FILES))
+	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/patched ahb_regs \
+		$(addprefix $(ECO_RTL)/rtl/,$(ECO_SYNTH_FILES))
+	@echo "flops added:"; comm -13 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
+	@echo "flops removed:"; comm -23 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
+	@grep -H "Chip area for top module" $(ECO_SYNTH)/*/reports/asap7/ahb_regs/base/synth_stat.txt
