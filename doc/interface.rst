@@ -165,10 +165,33 @@ output-stream signal from flops. ``out_tvalid`` stays high and ``out_tdata`` sta
 the beat is taken. The inputs may be up to two beats apart at the ports; each input has its
 own two-entry skid buffer, so ``amb_tready`` and ``flash_tready`` are independent.
 
-While the core is in reset and for two cycles after the synchronised reset ends, both
-``tready`` are low and ``out_tvalid`` is low. A core reset of at least its minimum length also
-clears ``out_tlast`` and ``out_tuser``, which then stay low until the first output beat is
-offered.
+A core reset of at least its minimum length acts on the stream ports from the first rising
+edge of ``core_clk`` after ``core_rst_n`` falls, in test mode as well. What that first edge does
+to the output depends on whether the output was busy in the cycle before the one in which
+``core_rst_n`` falls, that is, whether a beat was offered or a pixel was on its way to the
+output. The output is never busy from the cycle after the one that takes the last beat of a
+stripe up to the next cycle that takes an input beat. The output's root clock gate is enabled
+from a flop, so it is still closed on the first edge of a reset that finds the output idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first edge
+     - second edge to the end of the reset
+   * - ``amb_tready``, ``flash_tready``, ``out_tvalid``
+     - low
+     - low
+   * - ``out_tlast``, ``out_tuser``
+     - low if the output was busy, otherwise unchanged
+     - low
+   * - ``out_tdata``
+     - may change if the output was busy, otherwise unchanged
+     - unchanged
+
+Both ``tready`` and ``out_tvalid`` stay low for two cycles after the synchronised reset ends.
+``out_tdata``, ``out_tlast`` and ``out_tuser`` keep their values until the first output beat
+after the reset is offered.
 
 Register map
 ------------

@@ -287,22 +287,42 @@ module rukbat_nr_tb;
     end
   end
 
+  // A fall of core_rst_n on a core_clk edge may reach the counter above before or after the design
+  // takes that edge, so such a reset is counted one edge short and its first edge is not judged.
+  realtime core_edge_time = -1.0;
+  realtime reset_fall_time = -1.0;
+  bit      reset_on_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (reset_fall_time == $realtime) begin
+      reset_on_edge = 1;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    reset_fall_time = $realtime;
+    reset_on_edge = core_edge_time == $realtime;
+  end
+
+  function automatic int core_reset_edges();
+    if (core_rst_n) begin
+      return 0;
+    end
+    return reset_low_edges - int'(reset_on_edge);
+  endfunction
+
   // In test mode the reset leaves the core as core_rst_n rises, two edges earlier than through
   // the synchroniser, so the ports stay quiet for one edge after the release instead of three
   function automatic bit core_ports_quiet_required();
     if (!core_rst_n) begin
-      return reset_low_edges >= 3;
+      return core_reset_edges() >= 1;
     end
     return release_edges >= 1 && release_edges <= (test_mode ? 1 : 3) && reset_length_edges >= 3;
   endfunction
 
   function automatic bit core_reset_near();
     return !core_rst_n || release_edges <= 3;
-  endfunction
-
-  // Any core_rst_n pulse of the minimum 10 ns spans at least this many rising edges
-  function automatic bit full_core_reset_ended();
-    return core_rst_n && release_edges == 1 && reset_length_edges >= $rtoi(10.0 / core_period_ns);
   endfunction
 
   // STREAM SOURCES
@@ -426,7 +446,16 @@ module rukbat_nr_tb;
   longint      stripe_end_cycle [MAX_STRIPES];
   bit          held_valid = 0;
   logic [65:0] held_beat = '0;
-  bit          markers_cleared = 0;          // a core reset has ended and no beat has been offered since
+  bit          markers_cleared = 0;          // two edges of a core reset and no beat offered since
+  bit          data_kept = 0;                // one edge of a core reset and no beat offered since
+  logic [63:0] kept_data = '0;
+  bit          stripe_end_taken = 0;         // the last beat of a complete stripe goes on the coming edge
+  bit          output_idle = 0;              // no beat or pixel on its way since the end of a stripe
+  bit          previous_valid = 0;           // out_tvalid, the beat and output_idle one and two samples back
+  logic [65:0] previous_beat = '0;
+  bit          previous_idle = 0;
+  bit          earlier_valid = 0;
+  bit          earlier_idle = 0;
 
   function automatic string describe_beat(logic [65:0] beat);
     return $sformatf("data %016h last %0b user %0b", beat[63:0], beat[64], beat[65]);
@@ -522,6 +551,7 @@ module rukbat_nr_tb;
     monitor_beat++;
     monitor_total++;
     if (stripe_kind(monitor_stripe) != KIND_BROKEN && monitor_beat == 128 * stripe_lines(monitor_stripe)) begin
+      stripe_end_taken = stripe_kind(monitor_stripe) == KIND_COMPLETE;
       advance_stripe();
     end
   endfunction
@@ -547,15 +577,52 @@ module rukbat_nr_tb;
         fail($sformatf("core in reset or just out of it (edge %0d after release) but amb_tready %0b flash_tready %0b out_tvalid %0b",
                        release_edges, amb_tready, flash_tready, out_tvalid));
       end
-      if (!core_rst_n || out_tvalid) begin
+
+      // Output idle from the sample after the last beat of a stripe until an input beat is taken
+      if (out_tvalid || (amb_tvalid && amb_tready) || (flash_tvalid && flash_tready)) begin
+        output_idle = 0;
+      end else if (stripe_end_taken) begin
+        output_idle = 1;
+      end
+      stripe_end_taken = 0;
+
+      // First edge of a core reset, judged by the output in the cycle before the one of the fall
+      if (!core_rst_n && reset_low_edges == 1 && !reset_on_edge) begin
+        if (earlier_valid && (out_tvalid || out_tlast || out_tuser)) begin
+          fail($sformatf("first edge of a core reset that met an output beat: out_tvalid %0b out_tlast %0b out_tuser %0b, expected all low",
+                         out_tvalid, out_tlast, out_tuser));
+        end
+        if (earlier_idle && {out_tvalid, out_tuser, out_tlast, out_tdata} != {previous_valid, previous_beat}) begin
+          fail($sformatf("first edge of a core reset that met the output idle changed it: valid %0b %s before, valid %0b %s after",
+                         previous_valid, describe_beat(previous_beat), out_tvalid,
+                         describe_beat({out_tuser, out_tlast, out_tdata})));
+        end
+      end
+
+      // Markers low from the second edge and data kept from the first, up to the next beat
+      if (out_tvalid) begin
         markers_cleared = 0;
-      end else if (full_core_reset_ended()) begin
-        markers_cleared = 1;
+        data_kept = 0;
+      end else begin
+        if (core_reset_edges() == 2) begin
+          markers_cleared = 1;
+        end
+        if (core_reset_edges() == 1) begin
+          data_kept = 1;
+          kept_data = out_tdata;
+        end
       end
       if (markers_cleared && (out_tlast || out_tuser)) begin
-        fail($sformatf("out_tlast %0b out_tuser %0b after a core reset, before any output beat", out_tlast, out_tuser));
+        fail($sformatf("out_tlast %0b out_tuser %0b from the second edge of a core reset, before any output beat",
+                       out_tlast, out_tuser));
         markers_cleared = 0;
       end
+      if (data_kept && out_tdata != kept_data) begin
+        fail($sformatf("out_tdata changed from %016h to %016h after the first edge of a core reset, before any output beat",
+                       kept_data, out_tdata));
+        data_kept = 0;
+      end
+
       if (held_valid && !core_reset_near()
           && (!out_tvalid || {out_tuser, out_tlast, out_tdata} != held_beat)) begin
         fail($sformatf("output beat changed before it was taken: held %s, now valid %0b %s", describe_beat(held_beat),
@@ -567,6 +634,11 @@ module rukbat_nr_tb;
     end
     held_valid = out_tvalid && !out_tready;
     held_beat = {out_tuser, out_tlast, out_tdata};
+    earlier_valid = previous_valid;
+    earlier_idle = previous_idle;
+    previous_valid = out_tvalid;
+    previous_beat = {out_tuser, out_tlast, out_tdata};
+    previous_idle = output_idle;
   end
 
   // AHB-LITE MASTER
@@ -1358,7 +1430,8 @@ module rukbat_nr_tb;
     wait_stripes(3, stripe_budget(stripe_height(2)));
     stripe_done_event("stripe on the kept working copy");
 
-    // Core reset in the middle of a tall stripe, with new tables written but not committed
+    // Core reset in the middle of a tall stripe, with new tables written but not committed and the
+    // last beat of a line held at the output
     run_segment(3);
     wait_beats(3, 200, stripe_budget(stripe_height(3)));
     if (sources_idle()) begin
@@ -1366,6 +1439,13 @@ module rukbat_nr_tb;
     end
     program_set(2, 0);
     irq_forbidden = 1;
+    while (monitor_beat % 128 != 127) begin
+      @(negedge core_clk);
+    end
+    sink_hold = 1;
+    while (!out_tvalid) begin
+      @(negedge core_clk);
+    end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     source_abort = 1;
@@ -1383,6 +1463,7 @@ module rukbat_nr_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     source_abort = 0;
+    sink_hold = 0;
     poll_register(ADDRESS_STATUS, STATUS_CORE_RESET, 0, 200, "STATUS.CORE_RESET after the core reset");
     rearm();
     run_segment(4);
