@@ -41,11 +41,12 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        ``out_tvalid`` and pointers survive the reset, and control outputs stay X after power-on.
      - The synchronised core reset forces every root gate open; the minimum reset length covers
        the synchroniser, the enable flop and the ICG latch.
-     - bench runs ``test=resets`` and ``test=reset_min`` (ports quiet in every core reset,
-       ``out_tlast`` and ``out_tuser`` low after each full-length core reset until the next
-       beat). The four-state Icarus run after reset (``make xcheck``) passed with run 07's own
-       checks, and sign-off gatesim on run 07 ran every bench run on both netlists from random
-       starts
+     - bench runs ``test=resets``, ``test=reset_min`` and ``test=recovery`` (ports quiet from
+       the first edge of every core reset, the output unchanged on that edge when the reset
+       finds it idle after a stripe and cleared when it meets a held beat, ``out_tlast`` and
+       ``out_tuser`` low from the second edge until the next beat). The four-state Icarus run
+       after reset (``make xcheck``) passed with run 07's own checks, and sign-off gatesim on
+       run 07 ran every bench run on both netlists from random starts
    * - DR-3
      - high
      - Band ``b`` waited for flash row ``8b+9``, which never arrives in the last band of a

@@ -2,7 +2,7 @@ Mutants
 =======
 
 ``signoff run signoff/rukbat_nr.toml --only mutants`` (signoff 1.6d) draws 30 mutants over all
-modules and 20 in control logic. The figures below come from the benches at commit 7f79f90,
+modules and 20 in control logic. The figures below come from the benches at commit 6d7c281,
 run with ``--only bench,coverage,mutants -j 3``. The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
@@ -15,50 +15,81 @@ run with ``--only bench,coverage,mutants -j 3``. The bars are 26 of 30 and 14 of
      - control, after
    * - default seed
      - 28 of 30
-     - 28 of 30
+     - 29 of 30
      - 18 of 20
      - 18 of 20
    * - ``--seed 2``
-     - 27 of 30
      - 28 of 30
-     - 18 of 20
+     - 28 of 30
+     - 19 of 20
      - 19 of 20
 
-"Before" is commit 35d76b8, whose benches are those of commit 481748f. Both draws were run
-again on it first and gave the survivors of the earlier record. The survivors of both draws
-are listed below with their outcome.
+"Before" is commit 7f79f90 (see Earlier rounds). Mutant 2 of the default draw is now caught,
+and every mutant that was caught before is still caught. The survivors of both draws are listed
+below with their outcome.
 
 Bench changes
 -------------
 
-- COMMIT right after a short fabric reset (``test=recovery``). At each of eight points, from
-  the sixth ``hclk`` cycle after a stripe's offer onwards, ``hresetn`` is held low for two
-  cycles while the stripe's copy is open. Both resets come first, so the stripe has no working
-  copy to start on and must wait for the next COMMIT. CTRL is written with ENABLE and COMMIT in
-  the first cycle after ``hresetn``, so the stripe takes the reset set. STRIPE_LINES = 1 is then
-  written until it is taken (OKAY instead of ERROR), and COMMIT is set again. That COMMIT must
-  still read 1 forty ``hclk`` cycles later, because the stripe has started and no other stripe
-  can take it. The last COMMIT serves a one-line stripe at the end. Both sets are the reset
-  values apart from STRIPE_LINES, so only STRIPE_LINES and CTRL are written, which keeps each
-  point within a few hundred ``hclk`` cycles.
-- Tall stripe (``tb/tall_stripe_tb.sv``, an ``[[extra_bench]]`` in signoff/rukbat_nr.toml). One
-  stripe of 2,049 lines runs on the reset tables, where every weight is zero and the output is
-  the ambient centre. The bench forms each pixel from its position, so that no two of the
-  stripe's rows are alike, and checks every output beat, its markers and the end of the stripe.
-  It counts for coverage and mutants but not at a release.
+The interface now gives what a core reset does to each stream port on each edge, counted from
+the first rising edge of ``core_clk`` after ``core_rst_n`` falls (interface, Streams). The output
+monitor checks it in every run:
 
-The twelve runs of the bench took 26.9 s of CPU time together in the final default run
-(``test=recovery`` went from 2.9 to 4.5 s), against 23.0 s before. The tall stripe took 32.4 s
-on the RTL alone and 35.4 to 36.7 s on the mutant check's netlist, where its limit is 194 s. It
-runs last, after the twelve runs, so only survivors and mutants that the twelve runs do not
-catch reach it. The mutant check took 954 s for the default draw and 1,006 s for the second,
-against 733 s and 851 s before. At a release only the bench of design.json counts, and there the
-second draw's control figure is 18 of 20, since mutant 96 needs the tall stripe. Coverage stays
-at 99.7% of lines (1,332 of 1,336) and 99.5% of branches (586 of 589), and the twelve runs alone
-give the same figures.
+- Both ``tready`` and ``out_tvalid`` are low from the first edge. This check used to start at
+  the third edge.
+- If a beat was offered in the cycle before the one in which ``core_rst_n`` falls, the first
+  edge also clears ``out_tlast`` and ``out_tuser``.
+- If the last beat of a complete stripe has been taken and no input beat since, the output is
+  idle, and the first edge leaves ``out_tvalid``, ``out_tdata``, ``out_tlast`` and ``out_tuser``
+  as they were.
+- From the second edge until the next beat is offered, ``out_tlast`` and ``out_tuser`` are low
+  and ``out_tdata`` keeps the value that it had after the first edge. The marker check used to
+  start at the release of a full-length reset.
 
-``scripts/sync_skew`` (``make sync-skew``) passes on the changed bench at commit 7f79f90, all
-nine runs, ``test=recovery`` among them with synchronisers that capture late.
+A fall of ``core_rst_n`` on a ``core_clk`` edge is counted one edge short, and its first edge is
+not judged, because the bench cannot tell whether the design took that edge in reset. No core
+reset of the twelve runs falls on an edge.
+
+So that a core reset meets a held beat, ``test=resets`` now holds the output at the last beat of
+a line before its core reset in function mode, and releases it with the reset. On the RTL the
+first edge is judged as idle at two core resets of ``test=recovery`` (after half a table set,
+and at the first point of the COMMIT sweep) and six of ``test=reset_min`` (the 10 ns reset
+alone, both resets together and the first four points of the copy sweep), and as busy at the
+held beat of ``test=resets``. The other core resets meet a stripe that has taken input, or the
+output of an abandoned stripe, and are judged from the second edge on.
+
+Each new check was seen to fail on a scratch copy of the RTL with one change, which is not
+committed, simulated with the clock gate model of ``scripts/clock_gate_cell.v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failing runs
+     - first failing check
+   * - divide unit's root enable held at 1, as mutant 2
+     - ``recovery``, ``reset_min``
+     - first edge of a reset that finds the output idle
+   * - output markers not reset
+     - ``resets``, ``recovery``, ``reset_min``, ``heights``
+     - first edge of a reset that meets a held beat, then markers from the second edge
+   * - output data register reset
+     - ``recovery``, ``reset_min``, ``heights``
+     - ``out_tdata`` kept after the first edge
+   * - input skid ready not reset
+     - ``resets``, ``recovery``, ``reset_min``, ``heights``
+     - both ``tready`` low from the first edge
+
+Sign-off's bench passes on the RTL with all twelve runs, and coverage with the tall stripe.
+Coverage stays at 99.7% of lines (1,332 of 1,336) and 99.5% of branches (586 of
+589). The twelve runs took 19.6 s of CPU time together in the default run, and the mutant check
+took 841 s for the default draw and 1,018 s for the second.
+
+``scripts/sync_skew --threads 3`` (``make sync-skew`` with three threads) passes on the changed
+bench, all nine runs. The reset synchroniser is not one of the synchronisers that it makes late,
+and the rule is stated at the ports. Mutant 2, made by hand in a scratch copy and built with the
+late-capturing model, fails ``test=recovery`` (2 errors) and ``test=reset_min`` (4 to 6 errors)
+at each of the three seeds, and passes ``test=resets``.
 
 A fault of the frozen RTL
 -------------------------
@@ -95,11 +126,11 @@ designed or tried.
 How survivors were judged
 -------------------------
 
-In the earlier round we built a scratch testbench for each survivor, which is not committed. It
-places a second copy of the RTL that carries the mutant beside ``dut``, drives both from the
-same stimulus, and compares every output port in every cycle after reset. We ran all twelve runs
-of that bench this way from a start of zeros, and the comparisons were not repeated on the
-changed bench. A survivor that shows no port difference there is written down below with the
+In the round at commit 481748f we built a scratch testbench for each survivor, which is not
+committed. It places a second copy of the RTL that carries the mutant beside ``dut``, drives
+both from the same stimulus, and compares every output port in every cycle after reset. We ran
+all twelve runs of that bench this way from a start of zeros, and the comparisons were not
+repeated on the later benches. A survivor that shows no port difference there is written down below with the
 reason it cannot show. That reason is an argument from the RTL and not a machine proof, except
 where the table says the argument covers every input. For seed-2 mutant 26 and the copy fault,
 scratch copies of the RTL with the change made by hand were traced cycle by cycle, and the test
@@ -120,8 +151,8 @@ Default draw
        A core reset that finds the output idle leaves the last beat's ``tlast`` on the port
    * - 2
      - divide unit's root gate held open
-     - not answered: a port changes for one cycle inside a core reset, and no stated rule
-       fixes it (see below)
+     - caught by ``test=recovery`` and ``reset_min`` through the first edge of a core reset
+       that finds the output idle (see below)
    * - 23
      - window root gate not opened by reset or stripe start
      - not caught, no port change (see below)
@@ -132,26 +163,27 @@ Default draw
      - last load of flash row 4 does not repeat column 767 into its sixth position
      - not caught, no port change (see below)
 
-Mutant 2. The enable flop of the divide unit's root gate is held at 1, so the gate never
-closes. In the original the enable comes from a flop, and the gate closes one cycle after the
-unit's busy term falls. By then every flop under it holds a value that a further edge would not
-change: valid flags and counts are 0, the FIFO is empty and every data register has its load
-enable low. Outside a core reset the comparison found no port change. Inside a core reset that
-meets the output idle, ``out_tlast`` and ``out_tuser`` fall on the first ``core_clk`` edge of
-the reset instead of the second, because the reset no longer waits for the enable flop and the
-ICG latch. The interface fixes the markers from the end of a full-length reset only.
+Mutant 2. The busy term of the divide unit's root enable is stuck at 1, so the enable flop holds
+1 and the gate never closes. In the original the gate closes one cycle after the unit's busy
+term falls. By then every flop under it holds a value that a further edge would not change:
+valid flags and counts are 0, the FIFO is empty and every data register has its load enable
+low. Outside a core reset the comparison found no port change. Inside a core reset that finds
+the output idle, the original's gate is still closed on the first edge, because the reset
+reaches it only through the enable flop and the ICG latch. ``out_tlast`` and ``out_tuser``
+therefore fall on the second edge, and the mutant clears them on the first.
 
-We looked for a stated rule that a bench could hold. The specification states what the gate is
-for (Clocks and gating: at idle only the clock root, the enable flops, the synchronisers and
-leakage consume power), and that the synchronised reset forces every root gate open (Resets),
-but neither reaches a port. A check of each root gate's enable by a hierarchical reference into
-``dut`` was considered and not built. Sign-off's bench may not reach inside ``dut``, and the
-mutant check simulates one flattened netlist, in which the RTL's hierarchical names do not
-exist. Writing into the interface the edge of a reset on which the markers fall would make the
-gate's reset latency a port property, so we did not do that either. The idle-power check would
-see this mutant as clock power on the divide branch, but it is not a bench run. The mutant
-therefore has neither a test nor a written case, which the project's rule for the sign-off draw
-asks for.
+The round before left this mutant without a test, because no stated rule fixed the edge on
+which the markers fall. The interface now states it, and the first-edge check catches the
+mutant on the mutant check's own netlist (``mutants/runs/2.log.cmd``, and ``test=reset_min``
+with ``+signoff_mutant=2``)::
+
+   ERROR test=recovery at 235672.345 ns: first edge of a core reset that met the output idle changed it: valid 0 data 0bc6e7b66cfb2eca last 1 user 0 before, valid 0 data 0bc6e7b66cfb2eca last 0 user 0 after
+   ERROR test=recovery at 434650.992 ns: first edge of a core reset that met the output idle changed it: valid 0 data 0c2b06c230cc9329 last 1 user 0 before, valid 0 data 0c2b06c230cc9329 last 0 user 0 after
+   BENCH FAIL test=recovery: 2 errors
+   ERROR test=reset_min at 7051.771 ns: first edge of a core reset that met the output idle changed it: valid 0 data 0c2311c5b1cc9f35 last 1 user 0 before, valid 0 data 0c2311c5b1cc9f35 last 0 user 0 after
+   BENCH FAIL test=reset_min: 6 errors
+
+The same command without ``+signoff_mutant`` gives BENCH PASS.
 
 Mutant 23. The enable of the window unit's root gate loses its reset and stripe-start terms and
 becomes ``stripe_open | unit_busy``. At a stripe start ``stripe_open`` rises on the free clock,
@@ -245,16 +277,50 @@ fetch in the matcher's own read slots. The next band start reloads its need, fil
 counts, and a stripe abort drops them, so the words are never compared. The comparison showed
 no difference, not even in timing.
 
-Earlier round
--------------
+Earlier rounds
+--------------
+
+The round at commit 7f79f90 left the default draw at 28 of 30 and 18 of 20, and moved the
+second draw from 27 of 30 and 18 of 20 to 28 of 30 and 19 of 20 (the "before" columns above). "Before" there was commit 35d76b8, whose benches are those of commit
+481748f. Both draws were run again on it first and gave the survivors of the earlier record.
+Its bench changes:
+
+- COMMIT right after a short fabric reset (``test=recovery``). At each of eight points, from
+  the sixth ``hclk`` cycle after a stripe's offer onwards, ``hresetn`` is held low for two
+  cycles while the stripe's copy is open. Both resets come first, so the stripe has no working
+  copy to start on and must wait for the next COMMIT. CTRL is written with ENABLE and COMMIT in
+  the first cycle after ``hresetn``, so the stripe takes the reset set. STRIPE_LINES = 1 is then
+  written until it is taken (OKAY instead of ERROR), and COMMIT is set again. That COMMIT must
+  still read 1 forty ``hclk`` cycles later, because the stripe has started and no other stripe
+  can take it. The last COMMIT serves a one-line stripe at the end. Both sets are the reset
+  values apart from STRIPE_LINES, so only STRIPE_LINES and CTRL are written, which keeps each
+  point within a few hundred ``hclk`` cycles.
+- Tall stripe (``tb/tall_stripe_tb.sv``, an ``[[extra_bench]]`` in signoff/rukbat_nr.toml). One
+  stripe of 2,049 lines runs on the reset tables, where every weight is zero and the output is
+  the ambient centre. The bench forms each pixel from its position, so that no two of the
+  stripe's rows are alike, and checks every output beat, its markers and the end of the stripe.
+  It counts for coverage and mutants but not at a release.
+
+The twelve runs of the bench took 26.9 s of CPU time together in the final default run
+(``test=recovery`` went from 2.9 to 4.5 s), against 23.0 s before. The tall stripe took 32.4 s
+on the RTL alone and 35.4 to 36.7 s on the mutant check's netlist, where its limit is 194 s. It
+runs last, after the twelve runs, so only survivors and mutants that the twelve runs do not
+catch reach it. The mutant check took 954 s for the default draw and 1,006 s for the second,
+against 733 s and 851 s before. At a release only the bench of design.json counts, and there the
+second draw's control figure is 18 of 20, since mutant 96 needs the tall stripe. Coverage stays
+at 99.7% of lines (1,332 of 1,336) and 99.5% of branches (586 of 589), and the twelve runs alone
+give the same figures.
+
+``scripts/sync_skew`` (``make sync-skew``) passes on the changed bench at commit 7f79f90, all nine
+runs, ``test=recovery`` among them with synchronisers that capture late.
 
 The round at commit 481748f moved the default draw from 28 of 30 and 17 of 20, and the second
-draw from 26 of 30 and 17 of 20, to the figures in the "before" columns above. Its bench
-changes:
+draw from 26 of 30 and 17 of 20, to the figures from which the round at commit 7f79f90
+started. Its bench changes:
 
-- Output markers after a core reset. The interface now states that a core reset of at least
-  its minimum length clears ``out_tlast`` and ``out_tuser``, and that they stay low until the
-  first output beat is offered. The stream-output head register is reset for this reason. The
+- Output markers after a core reset. The interface was changed to state that a core reset of
+  at least its minimum length clears ``out_tlast`` and ``out_tuser``, and that they stay low
+  until the first output beat is offered. The stream-output head register is reset for this reason. The
   output monitor checks it from the first edge after every full-length reset.
 - Re-arm. Before the driver sequence clears ENABLE, ``rearm()`` reads CTRL, and if ENABLE is
   still set it waits eight ``hclk`` cycles and expects STATUS.DISARMED. A fabric reset clears
@@ -275,7 +341,8 @@ Not run
 -------
 
 The comparisons ran from a start of zeros only, and not from the random starts of gate-level
-simulation. Gate-level runs of the changed bench and ``make xcheck`` were not run. The tall
+simulation. Gate-level runs (sign-off's gatesim) of the bench at commit 6d7c281 were not run, nor
+were those of the earlier rounds. ``make xcheck`` has its own harness and was not run again. The tall
 stripe counts for coverage and mutants only, and was not run at gate level. The COMMIT sweep
 from the offer (``+copy_race_first=0``) is run by hand and fails on the frozen RTL, as listed
 above.
