@@ -609,8 +609,10 @@ after reset. In test mode the reset synchroniser passes ``core_rst_n`` straight 
 A reset of one domain alone returns that domain to idle and leaves the other running:
 
 - A core reset empties the pipeline, drops any stripe in progress, makes both ``tready`` and
-  ``out_tvalid`` low while it lasts and for two cycles after, returns the working copy to its
-  reset values and leaves the stream input disarmed. The next stripe waits for COMMIT. The
+  ``out_tvalid`` low from the first ``core_clk`` edge after ``core_rst_n`` falls until two
+  cycles after it ends, returns the working copy to its reset values and leaves the stream
+  input disarmed. Because ``tready`` comes from a flop, a beat offered in the cycle in which
+  ``core_rst_n`` falls is taken on that first edge and dropped with the stripe. The next stripe waits for COMMIT. The
   registers and tables on ``hclk`` keep their values. STATUS.CORE_RESET reads 1 while the
   fabric side sees the core in reset.
 - A fabric reset returns every register and table to its reset value, drops COMMIT and any
