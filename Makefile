@@ -310,15 +310,81 @@ eco-rtl-check: eco-rtl
 	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
 
 # The register slave alone, from the frozen and the patched RTL, through the flow's synthesis
-# script. The flops that the patch adds or removes are listed by name.
+# script. The flops that the patch adds or removes are listed by name. LANES is set as the top
+# sets it, because the ID register shows it and the netlists are compared with the layout's.
 ECO_SYNTH := $(CURDIR)/build/eco_synth
 ECO_SYNTH_FILES := ahb_regs.sv sync_2ff.sv toggle_receiver.sv
+ECO_SYNTH_PARAMS := LANES $(shell sed -nE 's/^\s*parameter int LANES = ([0-9]+).*/\1/p' rtl/rukbat_nr.sv)
 
 eco-rtl-synth: eco-rtl
-	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/frozen ahb_regs \
+	VERILOG_TOP_PARAMS="$(ECO_SYNTH_PARAMS)" DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/frozen ahb_regs \
 		$(addprefix $(CURDIR)/rtl/,$(ECO_SYNTH_FILES))
-	DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/patched ahb_regs \
+	VERILOG_TOP_PARAMS="$(ECO_SYNTH_PARAMS)" DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/patched ahb_regs \
 		$(addprefix $(ECO_RTL)/rtl/,$(ECO_SYNTH_FILES))
 	@echo "flops added:"; comm -13 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
 	@echo "flops removed:"; comm -23 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
 	@grep -H "Chip area for top module" $(ECO_SYNTH)/*/reports/asap7/ahb_regs/base/synth_stat.txt
+
+# COPY RACE ECO
+# The copy race patch as a functional ECO on the routed database of the variant "eco", after its
+# slew step. The stage writes the variant "copy_race" with its own chain file and netlist, and
+# final, views and the scan shift then run on that variant. make eco and make final are not
+# changed by it.
+COPY_RACE_RESULTS := $(FLOW_WORK)/results/asap7/rukbat_nr/copy_race
+COPY_RACE_VIEWS := $(CURDIR)/build/views_copy_race
+COPY_RACE_CHECK := $(CURDIR)/build/eco_copy_race/check
+COPY_RACE_ENV = ECO_IN=$(FINAL_RESULTS)/5_route.odb ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_THREADS=$(NUM_CORES) \
+	FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+
+.PHONY: eco-copy-race final-copy-race views-copy-race scan-shift-copy-race eco-copy-race-synth eco-copy-race-check
+eco-copy-race: final
+	rm -rf $(COPY_RACE_RESULTS) && mkdir -p $(COPY_RACE_RESULTS)
+	$(COPY_RACE_ENV) ECO_DIR=$(COPY_RACE_RESULTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	ECO_LOG=$(COPY_RACE_RESULTS)/eco_copy_race.log stdbuf -oL -eL openroad -exit -no_init flow/eco_copy_race.tcl 2>&1 \
+	| tee $(COPY_RACE_RESULTS)/eco_copy_race.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(FINAL_RESULTS)/5_route.sdc $(COPY_RACE_RESULTS)/5_route.sdc
+
+final-copy-race: eco-copy-race
+	$(ORFS) FLOW_VARIANT=copy_race do-finish do-gds
+
+# The views and the scan shift are those of the base design, pointed at the variant's results.
+views-copy-race: final-copy-race
+	$(MAKE) --no-print-directory -o final views FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS)
+
+scan-shift-copy-race:
+	$(MAKE) --no-print-directory scan-shift FINAL_RESULTS=$(COPY_RACE_RESULTS) RESULTS=$(COPY_RACE_RESULTS)
+
+# The patched RTL synthesised whole is the ECO sign-off's reference for equivalence. Its design
+# file names the patched copy from the project's root.
+COPY_RACE_SYNTH := $(CURDIR)/build/eco_flow
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+eco-copy-race-synth: eco-rtl
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = ["build/eco_rtl/" + name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_RTL)/design_patched.json
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(COPY_RACE_SYNTH) \
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(ECO_RTL)/,$(DESIGN_FILES))" synth
+
+# The stage on a copy up to global routing, with no detailed routing. The changed nets are timed
+# from their global routes at SS and FF in both modes, the ECO'd register slave is proved against
+# the patched one synthesised alone, and the chains are shifted with the new chain file.
+eco-copy-race-check: eco-rtl-synth
+	rm -rf $(COPY_RACE_CHECK) && mkdir -p $(COPY_RACE_CHECK)
+	$(COPY_RACE_ENV) ECO_DIR=$(COPY_RACE_CHECK) ECO_LAST_STEP=global_route ECO_START_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	openroad -exit -no_init flow/eco_copy_race.tcl > $(COPY_RACE_CHECK)/eco_copy_race.log 2>&1 \
+	|| { tail -5 $(COPY_RACE_CHECK)/eco_copy_race.log; exit 1; }
+	grep "^eco_copy_race:" $(COPY_RACE_CHECK)/eco_copy_race.log
+	status=0; for session in slow-func fast-func slow-shift fast-shift; do \
+	  ECO_CORNER=$${session%-*} ECO_MODE=$${session#*-} ECO_DIR=$(COPY_RACE_CHECK) ECO_CONSTRAINTS=$(CURDIR)/constraints \
+	  ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 4 flow/eco_copy_race_timing.tcl > $(COPY_RACE_CHECK)/timing_$$session.log 2>&1 \
+	  || status=1; \
+	  grep -h "^eco_copy_race_timing:\|^ECO TIMING" $(COPY_RACE_CHECK)/timing_$$session.log || status=1; \
+	done; \
+	scripts/eco_equiv --gold $(ECO_SYNTH)/patched/results/asap7/ahb_regs/base/1_2_yosys.v --gold-top ahb_regs \
+	  --gate $(COPY_RACE_CHECK)/copy_race.v --instance u_ahb_regs --hold scan_en=0 --out $(COPY_RACE_CHECK)/equiv \
+	  || status=1; \
+	scripts/scan_shift --netlist $(COPY_RACE_CHECK)/copy_race.v --chains $(COPY_RACE_CHECK)/scan_chains.txt \
+	  --out $(COPY_RACE_CHECK)/scan_shift --threads 4 || status=1; \
+	echo "eco-copy-race-check: exit $$status"; exit $$status
