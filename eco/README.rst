@@ -7,9 +7,10 @@ request that was still crossing when the reset came can no longer open one. The 
 frozen and its layout is signed off, so the fix stands as a patch that make applies to a copy of
 the RTL, and it will reach the layout as a functional ECO on the routed database.
 
-**The patch is not in the layout.** The routed database, the hand-off views and every sign-off
-run are still of the frozen RTL, and the fault stays in signoff/pending as ``copy_race`` until the
-ECO is built and signed off.
+**The patch is not in the layout.** The ECO stage (``flow/eco_copy_race.tcl``) is written and has
+been run on a copy of run 08e's routed database up to global routing, with no detailed routing.
+The routed database, the hand-off views and every sign-off run are still of the frozen RTL, and
+the fault stays in signoff/pending as ``copy_race`` until the ECO is built and signed off.
 
 Fault
 -----
@@ -138,7 +139,9 @@ Logic delta
 
 ``make eco-rtl-synth`` synthesises ``ahb_regs`` alone, with its synchronisers and toggle
 receivers, from the frozen and the patched RTL through flow/synth.tcl and the flow's own
-settings, and lists the flops that the patch adds or removes.
+settings, and lists the flops that the patch adds or removes. ``LANES`` is set to 9, as the top
+sets it. At the module's default of 13 the ID register reads differently, and the ECO'd netlist
+did not compare with the patched module in ``hrdata[2]``.
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +153,11 @@ settings, and lists the flops that the patch adds or removes.
      - 796
      - 799
    * - cells
-     - 4,184
-     - 4,214
+     - 4,099
+     - 4,212
    * - area (um2)
-     - 525.915
-     - 524.676
+     - 516.001
+     - 524.690
    * - clock gates
      - 90
      - 90
@@ -162,45 +165,236 @@ settings, and lists the flops that the patch adds or removes.
 The new flops are ``request_holdoff[0]$_SDFFE_PN1P_``, ``request_holdoff[1]$_SDFFE_PN0P_`` and
 ``request_holdoff[2]$_SDFFE_PN1P_``. No flop is removed, and every other flop keeps its name. The
 cell and area totals differ by more than the patch because abc maps the whole module again. The
-new logic itself, traced back from the four flops' D pins in the patched netlist with a scratch
-script that is not committed, is nine gates (AND4, AND3, AO21, AOI21, OA21, NAND2, NOR2 and two
-inverters) and three BUFx2. In the frozen netlist ``request_armed`` is driven by one OA21x2
-(``request_armed`` or not ``copy_req_seen``, held low by ``hresetn``), which goes.
+new logic itself, traced back from the four flops' D pins in the patched netlist, is nine gates
+(AND4, AND3, AO21, AOI21, OA21, NAND2, NOR2 and two inverters) and three BUFx2. In the frozen
+netlist ``request_armed`` is driven by one OA21x2 (``request_armed`` or not ``copy_req_seen``,
+held low by ``hresetn``), which goes.
 
-Functional ECO
---------------
+ECO stage
+---------
 
-The ECO on the routed database has to do the following. Names under ``u_ahb_regs/`` are those
-that synthesis gives, so the netlist can be compared with the patched RTL register by register.
+``flow/eco_copy_race.tcl`` runs on the routed database of the variant ``eco`` after its slew step
+and writes the variant ``copy_race``. Cells are found by query, and the stage stops unless
+``request_armed``'s D comes from an OA21 fed by ``request_armed`` inverted, ``copy_req_seen``
+inverted and a buffered branch of the ``hresetn`` port. Names under ``u_ahb_regs/`` that end in
+``$_SDFF...`` are those that synthesis gives, so the netlist compares with the patched RTL
+register by register. Each bit is held true and read inverted from QN, as synthesis holds it.
 
-- Add three SDFHx1 flops named ``u_ahb_regs/request_holdoff[0]$_SDFFE_PN1P_``,
-  ``u_ahb_regs/request_holdoff[1]$_SDFFE_PN0P_`` and ``u_ahb_regs/request_holdoff[2]$_SDFFE_PN1P_``,
-  placed near ``u_ahb_regs/request_armed$_SDFF_PN0_`` and clocked from the ``hclk`` leaf that
-  clocks it.
-- Add the counter's next-state logic (load 5 while ``hresetn`` is low, count down, hold at zero)
-  and the AND4 that drives ``request_armed``'s D (all three bits zero and ``hresetn`` high). Note
-  that SDFHx1 has only QN, so each bit is held inverted, as in the synthesised netlist.
-- Cut ``request_armed``'s D from its present driver and remove that gate. The feedback from
-  ``request_armed``'s output and one load of ``copy_req_seen`` go with it.
-- Stitch the three flops into chain 7 beside ``request_armed`` and write the chain file again,
-  because the scan shift check and the floorplan and scan check read it. Chain 7 grows by three
-  flops, and its inversion count changes with them.
-- Route the touched nets again and extract. The new paths run from ``hclk`` to ``hclk`` and from
-  the ``hresetn`` port (AHB input delay, 1.25 ns of 2.5 ns) to the counter, as the other
-  ``hresetn`` loads do, so no constraint changes. There is no new crossing, and the crossing list
-  of the sign-off configuration stays as it is. The three new sinks join the ``hclk`` tree, whose
-  skew must be checked again.
+.. list-table::
+   :header-rows: 1
 
-When the ECO lands, the specification (Registers and table copy, Resets) must state the hold-off,
-DR-29 closes, and the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
+   * - cells under ``u_ahb_regs/``
+     - cell
+     - function
+   * - ``request_holdoff[0..2]$...``
+     - SDFHx1_ASAP7_75t_L
+     - the counter, on the ``hclk`` leaf of ``request_armed`` and on its scan enable net
+   * - ``request_armed_next_gate``
+     - AND4x1_ASAP7_75t_R
+     - D of ``request_armed``, the count at zero and ``hresetn`` high
+   * - ``request_holdoff_true_0_inverter``, ``request_holdoff_next_0_gate``
+     - INVx1, AOI21x1 (RVT)
+     - next state of bit 0
+   * - ``request_holdoff_true_2_inverter``, ``request_holdoff_count_1_gate``,
+       ``request_holdoff_carry_1_gate``, ``request_holdoff_next_1_gate``
+     - INVx1, AND3x1, NOR2x1, OA21x2 (RVT)
+     - next state of bit 1
+   * - ``request_holdoff_count_2_gate``, ``request_holdoff_next_2_gate``
+     - AO21x1, NAND2x1 (RVT)
+     - next state of bit 2
+   * - ``request_holdoff_scan_buffer_0..3``
+     - BUFx2_ASAP7_75t_R
+     - scan links into and out of the three flops
+   * - ``_6585_`` (removed)
+     - OA21x2_ASAP7_75t_R
+     - old D of ``request_armed``
 
-Not run
--------
+The counter's reset input is the ``hresetn`` branch that fed the old gate, so the new paths start
+at the port as every other ``hresetn`` load does. The gates are RVT, the slowest flavour, because
+every new path has about 1 ns of setup room at SS and the hold margin matters more.
 
-- The sign-off command's bench, coverage and mutant checks were not run on the patched RTL. They
-  take the RTL that design.json names, and the ECO's own sign-off configuration (same limits, a
-  ``[frozen]`` table and its own targets) is not written.
-- No gate-level simulation, equivalence check, layout step or timing run was made on the patch.
-- The configured ``test=recovery`` still starts its COMMIT sweep at the sixth cycle after the
-  offer, so only the extra run of ``make eco-rtl-check`` covers the fix. For the ECO the bench
-  should start the sweep at the offer, as a bench patch in eco/.
+The flops are stitched into chain 7 after ``request_armed``, ahead of
+``u_frame_error_receiver/reference``, which the stage checks against the chain file before it
+cuts the link. Each of the four links gets a BUFx2, as hold repair gave most scan links in the
+flow. Without it the SI hold at FF between flops of one leaf rests on the clock to QN delay alone
+(16.1 ps on the old link). The stage writes the chain file again in the variant's folder with
+chain 7 at 785 flops and renumbered, the parity flags following from the positions.
+``scripts/scan_shift`` learns the new chain from that file, which ``make scan-shift-copy-race``
+passes in place of the base one.
+
+Fill is removed and the global router is started incrementally before any edit. The new cells
+are placed with every other cell locked, so only they move. Only the wires of the changed nets
+are destroyed (the 16 new nets, the clock leaf, the scan enable net, the ``hresetn`` branch,
+``request_armed``'s output and the two nets that lost the old gate) and those 22 nets are routed
+again. Detailed routing follows with the slew step's recovery from DRT-1231, then fill and supply
+connections. With ``ECO_LAST_STEP=global_route`` the stage stops after global routing and writes
+the database, the netlist and a SPEF in which the changed nets take their global routes and every
+other net keeps the extraction of the start database.
+
+Check up to global routing
+--------------------------
+
+``make eco-copy-race-check`` runs the stage to global routing on a copy, then times the changed
+nets in sessions of one corner and mode (``flow/eco_copy_race_timing.tcl``), proves the ECO'd
+register slave against the patched one (``scripts/eco_equiv``) and shifts every chain through the
+ECO'd netlist with the new chain file. We ran it on run 08e's databases (the routed database after
+the slew step, its final extraction and the base chain file) with 4 threads::
+
+   make eco-copy-race-check NUM_CORES=4 FINAL_RESULTS=RUN08E/eco RESULTS=RUN08E/base
+
+The 16 cells were legalised with 22.4 um of displacement in all, 2.6 um at most, and check_placement
+passed. The global router routed the 22 changed nets, and the stage ran in 20 s with 1.7 GB.
+
+Timing reads every pin of the changed nets and of the 13 flops on the leaf. Setup is judged at SS
+against 22 ps and hold at FF against 12 ps, the margins of the ECO stage, and slew at SS against
+288 ps. All four sessions pass. The "before" column is the same report on the start database with
+its final extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or figure
+     - check
+     - before (ps)
+     - after (ps)
+   * - ``request_armed/D``
+     - setup SS func
+     - 1010.5
+     - 973.6
+   * - ``request_holdoff[0..2]/D``
+     - setup SS func
+     - 
+     - 963.6, 996.5, 1000.1
+   * - ``request_armed/D``
+     - hold FF func
+     - 33.9
+     - 37.4
+   * - ``request_holdoff[0..2]/D``
+     - hold FF func
+     - 
+     - 27.9, 38.7, 30.0
+   * - ``request_holdoff[0..2]/SI``
+     - hold FF shift
+     - 
+     - 30.4, 42.5, 40.5
+   * - ``u_frame_error_receiver/reference/SI``
+     - hold FF shift
+     - 16.1
+     - 36.5
+   * - worst setup of the touched pins
+     - SS func
+     - 465.9
+     - 454.7
+   * - worst hold of the touched pins (``copy_ack/SI``, an old link)
+     - FF func and shift
+     - 16.5
+     - 15.3
+   * - late clock arrival on the leaf
+     - FF
+     - 135.1 to 139.2
+     - 136.2 to 138.8
+   * - worst slew of the touched pins
+     - SS
+     - 160.3
+     - 160.3
+
+The worst setup path of the touched pins is an old one from the ``hresetn`` port through
+``input1066`` to a clock gate enable. The worst hold is the old link from ``copy_req_seen`` to
+``copy_ack``, which the clock leaf's new load and its global route moved by 1.2 ps. The leaf's
+arrivals come from its global route against an extraction, so they are estimates until the ECO's
+own extraction.
+
+``scripts/eco_equiv`` reads the ECO'd flat netlist and the patched ``ahb_regs`` from ``make
+eco-rtl-synth``. Each design becomes a combinational module whose inputs are the registers' states
+and the module's inputs and whose outputs are the next states and the module's outputs. Scan is
+held off (``scan_en`` at 0, as the sign-off's ``[[inserted]]`` holds it) and clock gates are folded
+in as enables. Registers are matched by name, and the seven registers of other units that feed
+the slave's synchronisers are matched to its inputs by the registers that read them. Yosys then
+proves every point with ``equiv_simple``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - against
+     - result
+   * - ECO'd, at global routing
+     - patched ``ahb_regs``
+     - 799 registers and 35 outputs (834 points) proved, ``ECO EQUIV PASS``
+   * - run 08e final (frozen RTL)
+     - frozen ``ahb_regs``
+     - 796 registers and 35 outputs proved
+   * - run 08e final (frozen RTL)
+     - patched ``ahb_regs``
+     - fails, three registers only in the module
+   * - ECO'd with the NAND2 of bit 2 changed to AND2
+     - patched ``ahb_regs``
+     - fails, ``request_holdoff[2]`` unproven
+   * - ECO'd, at global routing
+     - patched ``ahb_regs`` at LANES 13
+     - fails, ``hrdata[2]`` unproven (the ID register)
+
+The 752 outputs that feed other units are registers and are compared as those registers. The
+other 35 are ports of the chip and are compared directly.
+
+The scan shift passes with the new chain file (7 chains of 2,218 to 2,219 flops and chain 7 of 785,
+1,571 checks on chain 7, 159 s to build, 2.8 GB). With the base chain file on the same netlist it
+fails with 645 errors on chain 7, from position 265 on.
+
+Make targets and sign-off configuration
+---------------------------------------
+
+The Makefile's copy race section leaves ``make eco`` and ``make final`` as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-copy-race``
+     - runs the stage on the variant ``eco``'s routed database and writes the variant ``copy_race``
+       (routed database, chain file, netlist, SDC)
+   * - ``final-copy-race``
+     - the flow's final report and GDS of the variant
+   * - ``views-copy-race``
+     - ``make views`` on the variant, into build/views_copy_race
+   * - ``scan-shift-copy-race``
+     - ``make scan-shift`` on the variant's final netlist with its chain file
+   * - ``eco-copy-race-synth``
+     - synthesises the patched RTL whole into build/eco_flow and writes the patched design file
+       build/eco_rtl/design_patched.json
+   * - ``eco-copy-race-check``
+     - the check above, up to global routing on a copy
+
+``signoff/rukbat_nr_eco.toml`` is a draft of the ECO's own sign-off configuration, named
+``rukbat_nr-copy_race``. It includes the same locked limits file, takes the patched design file,
+sets ``files.synth`` to the patched whole synthesis for the equivalence, and reads the variant's
+final database and GDS. Its ``[frozen]`` table starts from the final database of the variant
+``eco`` and keeps ports, pins, pin order, outline, placement, clock tree and the supply layers M8,
+V8 and M9. Netlist, logic and base layers cannot be kept by a functional ECO. The new flops
+(``u_ahb_regs/request_holdoff*``), the removed gate (``u_ahb_regs/_6585_``) and fill (``FILLER_*``),
+which is placed again around the new cells, are excepted. Its own targets are no moved and no
+resized cell, and the added, removed and rerouted counts are recorded. The hand-off views are
+compared with build/views_copy_race. ``signoff validate`` accepts the file, and no check of it has
+run. The rest of the file repeats signoff/rukbat_nr.toml.
+
+What remains
+------------
+
+- Detailed routing, fill and the final report of the variant (``make eco-copy-race`` and ``make
+  final-copy-race``), then its extraction, timing of the changed nets from extracted parasitics
+  and the clock leaf's skew. The stage's detailed routing, DRT-1231 recovery and fill have not run.
+- The hand-off views of the variant (``make views-copy-race``), committed once they pass.
+- The patched whole synthesis (``make eco-copy-race-synth``) and the sign-off run with
+  signoff/rukbat_nr_eco.toml, which also tests its paths, the keep list and the except names. The
+  removed gate's name comes from the frozen synthesis and will be wrong if that ever changes.
+- The own checks on the variant's final database (scan shift, cell shares, idle power, clock
+  report).
+- No testbench run on the ECO'd netlist. The proof above stands in for it until the sign-off's
+  gate simulation, bench, coverage and mutant checks run on the patched design.
+- A bench patch in eco/ that starts the ``test=recovery`` COMMIT sweep at the offer, so that the
+  configured run covers the fix. Until then only the extra run of ``make eco-rtl-check`` does.
+- The specification (Registers and table copy, Resets) must state the hold-off. DR-29 closes and
+  the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
+- The sign-off configuration repeats the base one and should share a common file with it once
+  the ECO lands.
