@@ -360,9 +360,7 @@ COPY_RACE_SYNTH := $(CURDIR)/build/eco_flow
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 eco-copy-race-synth: eco-rtl
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-		design["files"] = ["build/eco_rtl/" + name for name in design["files"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_RTL)/design_patched.json
+	scripts/design_patched $(ECO_RTL)/design_patched.json
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(COPY_RACE_SYNTH) \
 		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(ECO_RTL)/,$(DESIGN_FILES))" synth
 

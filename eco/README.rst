@@ -392,8 +392,10 @@ What remains
   report).
 - No testbench run on the ECO'd netlist. The proof above stands in for it until the sign-off's
   gate simulation, bench, coverage and mutant checks run on the patched design.
-- A bench patch in eco/ that starts the ``test=recovery`` COMMIT sweep at the offer, so that the
-  configured run covers the fix. Until then only the extra run of ``make eco-rtl-check`` does.
+- The patched design file (``scripts/design_patched``, written by ``make eco-copy-race-synth``)
+  runs ``test=recovery`` with ``+copy_race_first=0``, so that the ECO sign-off's configured bench
+  sweeps COMMIT from the offer. It stops when design.json has no single plain recovery run (tried
+  on a copy without it). No sign-off bench has run with it yet.
 - The specification (Registers and table copy, Resets) must state the hold-off. DR-29 closes and
   the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
 - The sign-off configuration repeats the base one and should share a common file with it once
