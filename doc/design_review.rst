@@ -343,4 +343,6 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - open, in signoff/pending. ``test=recovery +copy_race_first=0`` fails at the points
        where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst).
        On the patched copy it passes in ``make eco-rtl-check``, with late-capturing
-       synchronisers too, beside every other bench run
+       synchronisers too, beside every other bench run. The ECO stage's register slave at global
+       routing is proved equal to the patched one in ``make eco-copy-race-check``
+       (eco/README.rst); detailed routing and the ECO's sign-off have not run
