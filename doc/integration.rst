@@ -575,9 +575,11 @@ does not replace the block's own sign-off at its ports.
 Open items
 ----------
 
-- Run 08e passes sign-off and every own check, and the views in views/ come from it. It is
-  run 08's clean build restarted from the ECO stage with the new slew step, so a single
-  ``make signoff`` from a clean checkout of that commit, the release criterion, has not run.
+- Release 1.0 (commit 99b451a) was built by run 09, one ``make signoff`` from a clean checkout,
+  which gave SIGNOFF PASS with every own check passing. Its final database has run 08e's
+  SHA-256 and sign-off's rebuilt check finds its views equal to those in views/, so the figures
+  above that name run 08e hold for the release. The abstract check also
+  passes on run 09's views.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
   (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
 - A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can be lost when the

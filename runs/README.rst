@@ -120,6 +120,16 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,244
      - ``run08_release.rst``
+   * - 09
+     - 623f01e, frozen RTL, ``make signoff`` from a fresh clone of 99b451a (release 1.0)
+     - final database, GDS, views and release folder, SIGNOFF PASS, every own check passing
+     - +35.4 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 15,244
+     - ``run09_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
