@@ -168,9 +168,15 @@ the same SHA-256 as its copy here.
 Release check
 -------------
 
-``signoff run signoff/rukbat_nr.toml --release -j 8`` started on run 09's database after ``make
-signoff`` had passed, with its own output folder, and had passed every check up to routing when
-this was written.
+``signoff run signoff/rukbat_nr.toml --release -j 8`` ran on run 09's database after ``make
+signoff`` had passed, with its own output folder (build/signoff/release), and ended after 67
+minutes::
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rukbat_nr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant survivors are the same four (2, 23, 93, 100), and coverage and mutant scores bind
+by the design's own bench alone, as its notes say.
 
 What was not run
 ----------------
