@@ -160,6 +160,7 @@ signoff: views
 # them (max RC at SS, typical at TT, min RC at FF), and the clock report, with their SHA-256.
 RELEASE := $(CURDIR)/build/release
 SIGNOFF_PARASITICS := build/signoff/rukbat_nr/parasitics
+RELEASE_CLOCK_REPORT := doc/clock_report.rst
 
 .PHONY: release
 release:
@@ -174,8 +175,8 @@ release:
 	count=0; for spef in $(SIGNOFF_PARASITICS)/*.spef; do \
 	  test -s $$spef || continue; cp $$spef $(RELEASE)/rukbat_nr_$$(basename $$spef); count=$$((count + 1)); \
 	done; test $$count -ge 3 || { echo "RELEASE FAIL: $$count SPEF files in $(SIGNOFF_PARASITICS), one per corner expected"; exit 1; }
-	test -s doc/clock_report.rst || { echo "RELEASE FAIL: doc/clock_report.rst is missing"; exit 1; }
-	cp doc/clock_report.rst $(RELEASE)/
+	test -s $(RELEASE_CLOCK_REPORT) || { echo "RELEASE FAIL: $(RELEASE_CLOCK_REPORT) is missing"; exit 1; }
+	cp $(RELEASE_CLOCK_REPORT) $(RELEASE)/
 	cd $(RELEASE) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # CI
@@ -386,3 +387,32 @@ eco-copy-race-check: eco-rtl-synth
 	scripts/scan_shift --netlist $(COPY_RACE_CHECK)/copy_race.v --chains $(COPY_RACE_CHECK)/scan_chains.txt \
 	  --out $(COPY_RACE_CHECK)/scan_shift --threads 4 || status=1; \
 	echo "eco-copy-race-check: exit $$status"; exit $$status
+
+# RELEASE 1.1
+# Release 1.0's routed database from the base flow, the copy race ECO with its final stage and
+# views, the ECO's sign-off, the own checks of the variant and the release folder, in one command.
+# Release 1.0's own sign-off is not on the way. The patched synthesis, which sign-off's
+# equivalence needs, runs beside the base flow's synthesis. The own checks run beside sign-off,
+# with the patched RTL's bench in a folder of its own, since sign-off reads build/eco_rtl.
+COPY_RACE_SIGNOFF := build/signoff/rukbat_nr-copy_race
+COPY_RACE_RELEASE := $(CURDIR)/build/release_copy_race
+SIGNOFF_ARGS ?=
+
+.PHONY: release-copy-race signoff-copy-race
+release-copy-race:
+	$(MAKE) --no-print-directory eco-copy-race-synth > build/eco_copy_race_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory views-copy-race; views=$$?; \
+	wait $$synth; synth=$$?; \
+	echo "release-copy-race: patched synthesis exit $$synth, flow and views exit $$views"; \
+	test $$synth -eq 0 -a $$views -eq 0 || { tail -20 build/eco_copy_race_synth.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-copy-race
+
+signoff-copy-race:
+	signoff run signoff/rukbat_nr_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff_copy_race.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory -k own-checks-copy-race ECO_RTL=$(CURDIR)/build/eco_rtl_check; own=$$?; \
+	wait $$signoff; status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|ERROR) |^SIGNOFF " build/signoff_copy_race.log; \
+	$(MAKE) --no-print-directory release RELEASE=$(COPY_RACE_RELEASE) VIEWS=$(COPY_RACE_VIEWS) \
+		SIGNOFF_PARASITICS=$(COPY_RACE_SIGNOFF)/parasitics RELEASE_CLOCK_REPORT=doc/clock_report_copy_race.rst; release=$$?; \
+	echo "signoff-copy-race: sign-off exit $$status, own checks exit $$own, release folder exit $$release"; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$release -eq 0

@@ -19,6 +19,18 @@ source [file dirname [info script]]/upper_layer_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+proc eco_wire_length {} {
+  set length 0
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      incr length [$wire getLength]
+    }
+  }
+  return [expr {double($length) / [$::block getDbUnitsPerMicron]}]
+}
+set start_length [eco_wire_length]
+
 proc eco_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -346,8 +358,30 @@ while {[catch {detailed_route -output_drc $out/eco_copy_race_drc.rpt -droute_end
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set touched [$net getName] $net
   puts "eco_copy_race: [$net getName] loses its wires for $pin, routing again"
 }
+
+# ROUTING RESULT
+# The stage ends only on a clean route, as the report and the router's last count give it.
+set stream [open $out/eco_copy_race_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+set stream [open $::env(ECO_LOG)]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $stream]]
+close $stream
+if {[llength $counts] == 0} {
+  error "eco_copy_race: the router printed no count of violations"
+}
+if {$markers > 0 || [lindex $counts end] > 0} {
+  error "eco_copy_race: detailed routing left $markers markers ([lindex $counts end] by its own count), see $out/eco_copy_race_drc.rpt"
+}
+set stream [open $out/touched_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set end_length [eco_wire_length]
+puts [format "eco_copy_race: %d cells added, 1 removed, %d nets routed again, wire %.1f um before, %.1f um after (%+.1f um)" \
+        [llength $added] [dict size $touched] $start_length $end_length [expr {$end_length - $start_length}]]
 
 # FILL AND SUPPLIES
 filler_placement $::env(ECO_FILL_CELLS)

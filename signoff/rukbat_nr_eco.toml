@@ -1,6 +1,11 @@
 include = "signoff/rukbat_nr.limits.toml"
 name = "rukbat_nr-copy_race"
 
+# The flow variant whose final database is judged. With variant = "eco" the same checks run on
+# release 1.0's database, where the bench's sweep from the offer must fail.
+[vars]
+variant = "copy_race"
+
 # The patched copy of the RTL that make eco-copy-race-synth writes, named from the project's root.
 design = "build/eco_rtl/design_patched.json"
 
@@ -18,8 +23,8 @@ to_ns = "random_end_ns"
 
 [files]
 synth = "build/eco_flow/results/asap7/rukbat_nr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rukbat_nr/copy_race/6_final.odb"
-gds = "build/flow/results/asap7/rukbat_nr/copy_race/6_final.gds"
+odb = "build/flow/results/asap7/rukbat_nr/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rukbat_nr/$variant/6_final.gds"
 
 # COPY RACE ECO
 # The start is the final database of the frozen RTL. The ECO adds three flops on the hclk leaf of
@@ -187,20 +192,19 @@ from = ["u_ahb_regs.fabric_stripe_lines", "u_ahb_regs.fabric_range_shift", "u_ah
 reason = "the copied registers are held still while a copy is open, and the core loads them on its synchronised acknowledge"
 
 # HAND-OFF VIEWS
-# The committed views against those of make views-copy-race. They pass once the views of the ECO
-# are committed.
+# The committed views of release 1.1 against those of make views-copy-race.
 [[rebuilt]]
-committed = "views/rukbat_nr.lef"
+committed = "views/copy_race/rukbat_nr.lef"
 built = "build/views_copy_race/rukbat_nr.lef"
 
 [[rebuilt]]
-committed = "views/rukbat_nr_*.lib"
+committed = "views/copy_race/rukbat_nr_*.lib"
 built = "build/views_copy_race/rukbat_nr_*.lib"
 
 [[rebuilt]]
-committed = "views/rukbat_nr_*.sdc"
+committed = "views/copy_race/rukbat_nr_*.sdc"
 built = "build/views_copy_race/rukbat_nr_*.sdc"
 
 [[rebuilt]]
-committed = "views/rukbat_nr_*_arrivals.txt"
+committed = "views/copy_race/rukbat_nr_*_arrivals.txt"
 built = "build/views_copy_race/rukbat_nr_*_arrivals.txt"
