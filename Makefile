@@ -107,8 +107,8 @@ final: eco
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # HAND-OFF VIEWS
-# Timing models and constraints, one openroad session for each corner and mode, the abstract, and
-# copies of the GDS, netlist and SPEF.
+# Timing models and constraints, one openroad session for each corner and mode, the abstract, the
+# scan chain view, and copies of the GDS, netlist and SPEF.
 VIEWS := $(CURDIR)/build/views
 VIEW_SESSIONS := slow-func typical-func fast-func slow-shift typical-shift fast-shift slow-model typical-model fast-model
 
@@ -127,7 +127,23 @@ views: final
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/rukbat_nr.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/rukbat_nr.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/rukbat_nr.spef
+	$(MAKE) --no-print-directory chain-view
 	ls -l $(VIEWS)
+
+# The stitcher's chain file with the polarity of each chain at scan_out, refused when its lengths,
+# flags or ports disagree.
+CHAINS ?= $(RESULTS)/scan_chains.txt
+
+.PHONY: chain-view chain-table
+chain-view:
+	scripts/chain_view --chains $(CHAINS) --out $(VIEWS)/rukbat_nr_scan_chains.txt
+
+# The chain table of the integration notes, from the committed view of each release in order
+# (RELEASE=VIEW).
+CHAIN_RELEASES ?= 1.0=views/rukbat_nr_scan_chains.txt
+
+chain-table:
+	scripts/chain_table --doc doc/integration.rst $(CHAIN_RELEASES)
 
 # ABSTRACT CHECK
 # The abstract and timing models placed and timed in a small parent, with the parent's side of
@@ -167,7 +183,7 @@ release:
 	for view in rukbat_nr.gds rukbat_nr.v rukbat_nr.lef rukbat_nr_slow.lib rukbat_nr_typical.lib rukbat_nr_fast.lib \
 	            rukbat_nr_slow_arrivals.txt rukbat_nr_typical_arrivals.txt rukbat_nr_fast_arrivals.txt \
 	            rukbat_nr_func_slow.sdc rukbat_nr_func_typical.sdc rukbat_nr_func_fast.sdc \
-	            rukbat_nr_shift_slow.sdc rukbat_nr_shift_typical.sdc rukbat_nr_shift_fast.sdc; do \
+	            rukbat_nr_shift_slow.sdc rukbat_nr_shift_typical.sdc rukbat_nr_shift_fast.sdc rukbat_nr_scan_chains.txt; do \
 	  test -s $(VIEWS)/$$view || { echo "RELEASE FAIL: $(VIEWS)/$$view is missing"; exit 1; }; \
 	  cp $(VIEWS)/$$view $(RELEASE)/; \
 	done
@@ -261,9 +277,21 @@ xcheck:
 sync-skew:
 	scripts/sync_skew --out build/sync_skew --threads 4
 
+# The shift reads the chain view of make views, as the tester will.
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_VIEW ?= $(VIEWS)/rukbat_nr_scan_chains.txt
+SCAN_THREADS ?= 4
+
 scan-shift: $(FINAL_ODB)
-	scripts/scan_shift --netlist $(FINAL_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
-		--out build/scan_shift --threads 4
+	scripts/scan_shift --netlist $(SCAN_NETLIST) --chains $(SCAN_VIEW) --out build/scan_shift --threads $(SCAN_THREADS)
+
+# SCAN SHIFT ON BROKEN VIEWS
+# Copies of the chain view, one with the length of chain 3 raised by two and one with the polarity
+# of chain 7 reversed, must each fail the shift at that chain's scan_out and at no other.
+.PHONY: scan-shift-bad
+scan-shift-bad:
+	python3 scripts/break_scan_view.py --netlist $(SCAN_NETLIST) --view $(SCAN_VIEW) --out build/scan_shift_bad \
+		--threads $(SCAN_THREADS)
 
 cell-shares: $(FINAL_ODB)
 	openroad -exit -no_init -python scripts/cell_shares.py --odb $(FINAL_ODB)
@@ -347,12 +375,14 @@ eco-copy-race: final
 final-copy-race: eco-copy-race
 	$(ORFS) FLOW_VARIANT=copy_race do-finish do-gds
 
-# The views and the scan shift are those of the base design, pointed at the variant's results.
+# The views and the scan shift are those of the base design, pointed at the variant's results and
+# its chain file.
 views-copy-race: final-copy-race
-	$(MAKE) --no-print-directory -o final views FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS)
+	$(MAKE) --no-print-directory -o final views FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS) \
+		CHAINS=$(COPY_RACE_RESULTS)/scan_chains.txt
 
 scan-shift-copy-race:
-	$(MAKE) --no-print-directory scan-shift FINAL_RESULTS=$(COPY_RACE_RESULTS) RESULTS=$(COPY_RACE_RESULTS)
+	$(MAKE) --no-print-directory scan-shift FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS)
 
 # The patched RTL synthesised whole is the ECO sign-off's reference for equivalence. Its design
 # file names the patched copy from the project's root.
@@ -383,6 +413,7 @@ eco-copy-race-check: eco-rtl-synth
 	scripts/eco_equiv --gold $(ECO_SYNTH)/patched/results/asap7/ahb_regs/base/1_2_yosys.v --gold-top ahb_regs \
 	  --gate $(COPY_RACE_CHECK)/copy_race.v --instance u_ahb_regs --hold scan_en=0 --out $(COPY_RACE_CHECK)/equiv \
 	  || status=1; \
-	scripts/scan_shift --netlist $(COPY_RACE_CHECK)/copy_race.v --chains $(COPY_RACE_CHECK)/scan_chains.txt \
+	scripts/chain_view --chains $(COPY_RACE_CHECK)/scan_chains.txt --out $(COPY_RACE_CHECK)/rukbat_nr_scan_chains.txt \
+	  && scripts/scan_shift --netlist $(COPY_RACE_CHECK)/copy_race.v --chains $(COPY_RACE_CHECK)/rukbat_nr_scan_chains.txt \
 	  --out $(COPY_RACE_CHECK)/scan_shift --threads 4 || status=1; \
 	echo "eco-copy-race-check: exit $$status"; exit $$status

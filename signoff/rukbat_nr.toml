@@ -172,3 +172,7 @@ built = "build/views/rukbat_nr_*.sdc"
 [[rebuilt]]
 committed = "views/rukbat_nr_*_arrivals.txt"
 built = "build/views/rukbat_nr_*_arrivals.txt"
+
+[[rebuilt]]
+committed = "views/rukbat_nr_scan_chains.txt"
+built = "build/views/rukbat_nr_scan_chains.txt"
