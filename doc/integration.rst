@@ -401,6 +401,28 @@ been simulated. ``make scan-shift-bad`` runs the same shift on two copies of the
 the length of chain 3 raised by two and one with the polarity of chain 7 reversed, and passes
 only if each copy fails at that chain's ``scan_out`` and nowhere else.
 
+The final netlist of the rebuild did not yet exist when the view was committed, so the shift ran
+at commit 3c9f44b on a netlist written with ``write_verilog`` from the rebuild's placed database
+(``3_place.odb``, stitched but without a clock tree). The 1.0 view was shifted by
+``scripts/scan_shift --threads 3`` directly, because ``make scan-shift`` needs the final
+database, and the broken copies by ``make scan-shift-bad SCAN_NETLIST=PLACED.v SCAN_THREADS=3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - result
+   * - 1.0 view
+     - ``SCAN SHIFT PASS``, 0 errors on every chain, 198 s to build, 3.0 GB
+   * - chain 3 stated at 2,220 flops
+     - fails, 1,120 of 2,221 ``scan_out`` compares wrong on chain 3, no error elsewhere
+   * - chain 7 stated as inverted
+     - fails, 783 of 783 ``scan_out`` compares wrong on chain 7, no error elsewhere
+
+The target ended ``SCAN SHIFT ON BROKEN VIEWS PASS (0 of 2 missed)``. Both broken copies also
+give a view fault line, because the stated figure disagrees with the flop list, but the target
+counts a copy as caught only when its chain's ``scan_out`` compares fail.
+
 Supply
 ------
 
