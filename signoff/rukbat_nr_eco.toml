@@ -208,3 +208,7 @@ built = "build/views_copy_race/rukbat_nr_*.sdc"
 [[rebuilt]]
 committed = "views/copy_race/rukbat_nr_*_arrivals.txt"
 built = "build/views_copy_race/rukbat_nr_*_arrivals.txt"
+
+[[rebuilt]]
+committed = "views/copy_race/rukbat_nr_scan_chains.txt"
+built = "build/views_copy_race/rukbat_nr_scan_chains.txt"
