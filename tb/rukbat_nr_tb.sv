@@ -1505,6 +1505,11 @@ module rukbat_nr_tb;
     int stripe;
     int segment;
     int reads_high;
+    int core_race;
+    int kept_points;
+    bit kept;
+    string kept_map;
+    realtime quickest_rearm;
     logic [31:0] status;
     load_case("reset_min");
     set_watchdog(2);
@@ -1584,7 +1589,15 @@ module rukbat_nr_tb;
     run_segment(1);
     wait_stripes(4, stripe_budget(1));
 
-    // Core reset started in each cycle from the stripe's offer to past the copy
+    // Core reset started in each cycle from the stripe's offer to past the copy. With
+    // +core_race=1 ENABLE is cleared during each core reset and the input is re-armed as soon as
+    // the driver sequence allows, without writing again a COMMIT that the reset left set.
+    if (!$value$plusargs("core_race=%d", core_race)) begin
+      core_race = 0;
+    end
+    kept_points = 0;
+    kept_map = "";
+    quickest_rearm = 1.0e9;
     step = (copy_cycles + 16 + 63) / 64;
     stripe = 4;
     for (int point = 0; point < 64; point++) begin
@@ -1594,12 +1607,25 @@ module rukbat_nr_tb;
       run_segment(segment);
       repeat (point * step) @(negedge core_clk);
       #(0.1);
-      core_reset_pulse(10.0);
+      if (core_race != 0) begin
+        fork
+          core_reset_pulse(10.0);
+          ahb_write(ADDRESS_CTRL, 32'h0);
+        join
+      end else begin
+        core_reset_pulse(10.0);
+      end
       expect_step(STEP_CORE_RESET, 1);
       monitor_close(stripe);
       stripe++;
-      rearm();
-      run_segment(segment);
+      if (core_race != 0) begin
+        quick_rearm(segment, (point % 2 != 0) ? 0 : 1, kept, quickest_rearm);
+        kept_points += int'(kept);
+        kept_map = {kept_map, kept ? "K" : "c"};
+      end else begin
+        rearm();
+        run_segment(segment);
+      end
       wait_stripes(stripe + 1, stripe_budget(1));
       stripe++;
       ahb_read(ADDRESS_CTRL, status);
@@ -1609,11 +1635,51 @@ module rukbat_nr_tb;
       end
     end
     $display("core reset swept over %0d cycles in steps of %0d", 64 * step, step);
+    if (core_race != 0) begin
+      $display("COMMIT kept across the core reset at %0d of 64 points (K kept, c cleared by the copy): %s",
+               kept_points, kept_map);
+      $display("quickest re-arm: ENABLE set %0.3f ns after core_rst_n rose", quickest_rearm);
+      if (kept_points == 0) begin
+        fail("no core reset of the sweep met a copy before its load");
+      end
+    end
     ahb_read(ADDRESS_IRQ_STATUS, status);
     if ((status & IRQ_FRAME_ERROR) != 0) begin
       fail("framing error raised by a core reset");
     end
     finish_case();
+  endtask
+
+  // Re-arm after a core reset that found ENABLE already cleared, as early as STATUS allows. A
+  // COMMIT that the reset left set must still refuse writes to the copied registers, and ENABLE
+  // is then set alone, so the stripe runs only if that COMMIT is taken.
+  task automatic quick_rearm(int segment, int set_index, output bit kept, inout realtime quickest);
+    realtime released;
+    logic [31:0] ctrl;
+    logic [11:0] address;
+    released = $realtime;
+    expect_step(STEP_REARM, 1);
+    poll_register(ADDRESS_STATUS, STATUS_CORE_RESET | STATUS_DISARMED, 0, 4000,
+                  "input re-armed after a core reset with ENABLE low", 0);
+    ahb_read(ADDRESS_CTRL, ctrl);
+    if (ctrl[0]) begin
+      fail($sformatf("CTRL reads 0x%0h after ENABLE was cleared in a core reset", ctrl));
+    end
+    kept = ctrl[1];
+    address = table_address(16);
+    if (kept) begin
+      ahb_clear();
+      ahb_add(1, address, ~set_word(set_index, 16));
+      ahb_add(0, address);
+      ahb_go();
+      check_transfer(0, 1, 0, 0, "copied register written with COMMIT kept across a core reset");
+      check_transfer(1, 0, set_word(set_index, 16), 32'hFFFFFFFF, "copied register after the refused write");
+    end
+    run_segment(segment);
+    ahb_write(ADDRESS_CTRL, kept ? 32'h1 : 32'h3);
+    if ($realtime + HCLK_PERIOD_NS / 2.0 - HCLK_SETTLE_NS - released < quickest) begin
+      quickest = $realtime + HCLK_PERIOD_NS / 2.0 - HCLK_SETTLE_NS - released;
+    end
   endtask
 
   // Register reset values and access rules, interrupts, and reprogramming during a capture
@@ -1982,6 +2048,10 @@ module rukbat_nr_tb;
   // a hresetn that meets a copy
   task automatic test_recovery();
     int first_point;
+    int race_reset_cycles;
+    int second_reset_gap;
+    int commit_cycle;
+    int commit_writes;
     int count_before;
     int stripe;
     int points;
@@ -2088,6 +2158,25 @@ module rukbat_nr_tb;
     if (!$value$plusargs("copy_race_first=%d", first_point)) begin
       first_point = COPY_RACE_FIRST;
     end
+
+    // Variants of the hresetn that meets the copy: its length in cycles, a second one once that
+    // many edges have seen the first released, the cycle of the COMMIT after it, and that many
+    // COMMIT writes back to back, which reach into the first copy after the hold-off
+    if (!$value$plusargs("copy_race_reset=%d", race_reset_cycles)) begin
+      race_reset_cycles = 2;
+    end
+    if (!$value$plusargs("copy_race_second=%d", second_reset_gap)) begin
+      second_reset_gap = 0;
+    end
+    if (!$value$plusargs("copy_race_commit=%d", commit_cycle)) begin
+      commit_cycle = 1;
+    end
+    if (!$value$plusargs("copy_race_burst=%d", commit_writes)) begin
+      commit_writes = 1;
+    end
+    if (race_reset_cycles < 2 || second_reset_gap < 0 || commit_cycle < 1 || commit_writes < 1) begin
+      fail("copy_race_reset must be 2 or more, copy_race_commit and copy_race_burst 1 or more");
+    end
     for (int point = first_point; step_code(step_index + 1) == STEP_FABRIC_RESET; point++) begin
       @(negedge core_clk);
       #(0.1);
@@ -2107,10 +2196,13 @@ module rukbat_nr_tb;
       run_segment(step_argument(step_index));
       repeat (point) @(negedge hclk);
       hresetn = 1'b0;
-      @(negedge hclk);
+      repeat (race_reset_cycles - 1) @(negedge hclk);
       expect_step(STEP_FABRIC_RESET, 0);
-      ahb_release_reset = 1;
-      commit_reset_set();
+      if (second_reset_gap > 0) begin
+        second_fabric_reset(second_reset_gap, race_reset_cycles);
+      end
+      release_fabric_reset(commit_cycle);
+      commit_reset_set(commit_writes);
       commit_height();
       repeat (COMMIT_HOLD_CYCLES) @(negedge hclk);
       ahb_expect(ADDRESS_CTRL, 32'h3, $sformatf("COMMIT after the copy that hresetn met %0d hclk cycles after the offer",
@@ -2153,7 +2245,8 @@ module rukbat_nr_tb;
   endtask
 
   // Commits the reset set, which the registers hold after a fabric reset, by a CTRL write alone
-  task automatic commit_reset_set();
+  // or by that many back to back
+  task automatic commit_reset_set(int writes = 1);
     int set_index;
     set_index = step_argument(step_index) & 32'hFFFF;
     expect_step(STEP_PROGRAM, set_index | (1 << 16));
@@ -2161,7 +2254,44 @@ module rukbat_nr_tb;
     if (set_word(set_index, 0) != reset_table_word(0)) begin
       fail($sformatf("table set %0d is not the reset set", set_index));
     end
-    ahb_write(ADDRESS_CTRL, 32'h3);
+    if (writes == 1) begin
+      ahb_write(ADDRESS_CTRL, 32'h3);
+    end else begin
+      ahb_clear();
+      for (int write = 0; write < writes; write++) begin
+        ahb_add(1, ADDRESS_CTRL, 32'h3);
+      end
+      ahb_go();
+      for (int write = 0; write < writes; write++) begin
+        check_transfer(write, 0, 0, 0, $sformatf("COMMIT write %0d of %0d after hresetn", write + 1, writes));
+      end
+    end
+  endtask
+
+  // Ends hresetn so that the address phase of the next transfer falls in the given cycle after it
+  task automatic release_fabric_reset(int cycle);
+    if (cycle <= 1) begin
+      ahb_release_reset = 1;
+    end else begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+      repeat (cycle - 2) @(negedge hclk);
+    end
+  endtask
+
+  // Ends hresetn with COMMIT written in the first cycle after it, and asserts it again for the
+  // given length once gap edges have seen it high. With a gap of one the write meets the reset.
+  task automatic second_fabric_reset(int gap, int cycles);
+    ahb_release_reset = 1;
+    fork
+      ahb_write(ADDRESS_CTRL, 32'h3);
+      begin
+        @(negedge hclk);
+        repeat (gap) @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (cycles - 1) @(negedge hclk);
   endtask
 
   function automatic void check_reset_set(int set_index);
