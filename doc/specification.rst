@@ -451,6 +451,13 @@ copy abandons it, and the stripe start waits for the next COMMIT, because a load
 may have taken tables that were being reset. The core never loads in a cycle in which it sees
 the fabric in reset.
 
+After a fabric reset the fabric end opens no copy for six ``hclk`` cycles, so the first copy
+after ``hresetn`` rises can open up to six ``hclk`` cycles later than the request alone would
+allow. A request that met the reset while it was crossing has then left the four fabric flops
+before a new COMMIT can open a copy for it. This hold-off is part of the copy race patch and
+not of the frozen RTL of release 1.0, which can lose a COMMIT written in the first cycle after a
+two-cycle ``hresetn`` that met a copy request (design review, DR-29).
+
 A copy of ``STRIPE_LINES = 0`` is refused: the working ``STRIPE_LINES`` keeps its previous
 value and the other registers are copied. While COMMIT reads 1 or a copy is open, writes to
 the copied registers get an ERROR response and change nothing.
@@ -618,7 +625,8 @@ A reset of one domain alone returns that domain to idle and leaves the other run
 - A fabric reset returns every register and table to its reset value, drops COMMIT and any
   open copy, and leaves the core's working copy and any stripe in progress untouched. If the
   core was waiting for a copy, the copy is abandoned and the stripe start waits for the next
-  COMMIT.
+  COMMIT. With the copy race patch no copy opens in the first six ``hclk`` cycles after the
+  reset (see Registers and table copy). Release 1.0 has no such hold-off.
 - Each handshake end goes idle while either domain's reset is seen, and the core makes a new
   request at the next COMMIT, so neither side waits forever.
 - Every toggle receiver loads its reference from its synchronised input, with no event,
