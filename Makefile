@@ -289,11 +289,22 @@ runs/density.png: $(LAYOUT_CELLS)
 
 # ECO RTL
 # The RTL is frozen, so its fixes stand as patches in eco/ that are applied to a copy in the build
-# folder. Every bench run, the COMMIT sweep from the stripe offer, the late-capturing synchronisers
-# and the four-state check then run on that copy. ECO_PATCHES= runs the same on the frozen RTL.
+# folder. Every bench run, the COMMIT sweep from the stripe offer and the runs of the patch's review
+# cases, the late-capturing synchronisers and the four-state check then run on that copy.
+# ECO_PATCHES= runs the same on the frozen RTL.
 ECO_RTL := $(CURDIR)/build/eco_rtl
 ECO_PATCHES ?= eco/copy_race.patch
 ECO_RACE_RUN := +test=recovery +copy_race_first=0
+
+# Review cases, one run each, with commas for spaces
+comma := ,
+ECO_RACE_ARGS := $(subst $() ,$(comma),$(ECO_RACE_RUN))
+ECO_REVIEW_RUNS := +test=reset_min,+core_race=1 \
+	$(foreach cycles,3 4 8,$(ECO_RACE_ARGS),+copy_race_reset=$(cycles)) \
+	$(foreach gap,1 2 3 4 5 6,$(ECO_RACE_ARGS),+copy_race_second=$(gap)) \
+	$(foreach cycle,2 3 4 5 6,$(ECO_RACE_ARGS),+copy_race_commit=$(cycle)) \
+	$(foreach writes,6 12,$(ECO_RACE_ARGS),+copy_race_burst=$(writes))
+ECO_RUN_FLAGS := --run "$(ECO_RACE_RUN)" $(foreach run,$(ECO_REVIEW_RUNS),--run "$(subst $(comma), ,$(run))")
 
 .PHONY: eco-rtl eco-rtl-check eco-rtl-synth
 eco-rtl:
@@ -303,8 +314,8 @@ eco-rtl:
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_RTL) < $$patch || exit 1; done
 
 eco-rtl-check: eco-rtl
-	cd $(ECO_RTL) && $(CURDIR)/scripts/bench_runs --out bench --threads 3 --run "$(ECO_RACE_RUN)"; bench=$$?; \
-	$(CURDIR)/scripts/sync_skew --out sync_skew --threads 3 --run "$(ECO_RACE_RUN)"; skew=$$?; \
+	cd $(ECO_RTL) && $(CURDIR)/scripts/bench_runs --out bench --threads 3 $(ECO_RUN_FLAGS); bench=$$?; \
+	$(CURDIR)/scripts/sync_skew --out sync_skew --threads 3 $(ECO_RUN_FLAGS); skew=$$?; \
 	$(CURDIR)/scripts/xcheck --out xcheck; xcheck=$$?; \
 	echo "eco-rtl-check: bench runs exit $$bench, sync skew exit $$skew, xcheck exit $$xcheck"; \
 	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
