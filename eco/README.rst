@@ -92,7 +92,8 @@ design.json, the COMMIT sweep from the stripe offer (``test=recovery +copy_race_
 tall-stripe bench with Verilator (``scripts/bench_runs``), the late-capturing synchronisers with
 three seeds of ``recovery``, ``reset_min``, ``resets`` and the sweep from the offer
 (``scripts/sync_skew``), and the four-state check under Icarus (``scripts/xcheck``).
-``make eco-rtl-check ECO_PATCHES=`` runs the same on the frozen RTL, which fails as it must.
+``make eco-rtl-check ECO_PATCHES=`` runs the same on the frozen RTL, which fails as it must. The
+runs of the review cases (below) have since joined the list.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,163 @@ five seeds of both ``recovery`` runs. A load value of 4 (five cycles) passed. A 
 failed in five runs, at points 6 to 8 of the configured sweep and 6 and 7 of the sweep from the
 offer, and passed the sweep from the offer without late capture. This agrees with the count
 above.
+
+Review cases
+------------
+
+The patch had one review by reading, which found no fault in the handshake and listed the cases
+it had traced (design review, RC-2 and RC-3). Each of them now has a bench run on the patched and
+on the frozen RTL, apart from the return from scan shift, which no RTL bench can reach and which
+is derived below. The runs are variants of two configured runs, chosen by plusargs whose defaults
+leave those runs as they were. On the frozen RTL all twelve configured runs print the same lines
+as before the change, simulation times included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - run
+     - effect (default)
+   * - ``+core_race=1``
+     - ``test=reset_min``
+     - ENABLE is cleared during each core reset of the sweep across the copy (64 points from the
+       stripe offer to past the copy), and the input is re-armed as soon as
+       STATUS shows it ready. Where COMMIT still reads 1, a write to SPATIAL[12] must get ERROR
+       and change nothing, and ENABLE is then written alone, so the next stripe runs only if the
+       kept COMMIT is taken (off)
+   * - ``+copy_race_reset=N``
+     - ``test=recovery``
+     - the ``hresetn`` that meets the copy lasts ``N`` cycles (2)
+   * - ``+copy_race_second=G``
+     - ``test=recovery``
+     - COMMIT is written in the first cycle after that ``hresetn``, and a second one of the same
+       length starts once ``G`` edges have seen the first released. At ``G`` = 1 the COMMIT
+       write meets the second reset (off)
+   * - ``+copy_race_commit=D``
+     - ``test=recovery``
+     - the COMMIT after the reset has its address phase in cycle ``D`` (1)
+   * - ``+copy_race_burst=K``
+     - ``test=recovery``
+     - ``K`` COMMIT writes back to back from the first cycle, write ``j`` taking effect on edge
+       ``j + 1`` (1)
+
+Every ``test=recovery`` variant runs with ``+copy_race_first=0``, so its eight points start
+``hresetn`` 0 to 7 cycles after the stripe offer. As in the plain sweep, each point then needs
+the copy after the reset to clear COMMIT before STRIPE_LINES can be written, and a second COMMIT
+to read 1 forty cycles later. A COMMIT lost to a stale request shows as that read, as a copy
+loaded from a set that was not committed (the assertion in ``rukbat_nr``) or as STRIPE_LINES
+refused 64 times.
+
+The results below come from ``make eco-rtl-check`` and ``make eco-rtl-check ECO_PATCHES=`` at
+commit 08c730f, "plain" from ``scripts/bench_runs`` and "seeds" from ``scripts/sync_skew`` with
+late-capturing synchronisers, seeds 1 to 3. On the patched copy the target passed all 94 runs
+and exited 0. On the frozen RTL 6 of 31 plain runs and 26 of 63 runs with late capture failed,
+the sweep from the offer among them as before, and make exited 2 (``eco-rtl-check: bench runs
+exit 1, sync skew exit 1, xcheck exit 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what was run
+     - frozen RTL
+     - patched RTL
+     - test
+   * - RC-2, core reset across the copy
+     - core reset at 64 points from the offer, quickest re-arm
+     - pass, plain and seeds
+     - pass, plain and seeds
+     - ``test=reset_min +core_race=1``
+   * - RC-3, longer ``hresetn``
+     - 3, 4 and 8 cycles
+     - 3 cycles fails with seeds 2 and 3, the rest pass
+     - pass, plain and seeds
+     - ``test=recovery +copy_race_first=0 +copy_race_reset=N``
+   * - RC-3, second ``hresetn`` inside the hold-off
+     - gaps of 1 to 6 cycles
+     - gaps 3 to 6 fail, plain and seeds. Gaps 1 and 2 pass
+     - pass, plain and seeds
+     - ``test=recovery +copy_race_first=0 +copy_race_second=G``
+   * - RC-3, COMMIT during the hold-off
+     - one COMMIT in cycle 2, 3, 4, 5 or 6
+     - cycle 2 fails with seeds 1 to 3, cycle 3 with seeds 2 and 3. Plain passes
+     - pass, plain and seeds
+     - ``test=recovery +copy_race_first=0 +copy_race_commit=D``
+   * - RC-3, COMMIT during the hold-off
+     - COMMIT in each of cycles 1 to 6
+     - fails with seed 3
+     - pass, plain and seeds
+     - ``test=recovery +copy_race_first=0 +copy_race_burst=6``
+   * - RC-3, COMMIT during a copy
+     - COMMIT in each of cycles 1 to 12, landing on edges 2 to 13
+     - fails, plain and seeds
+     - pass, plain and seeds
+     - ``test=recovery +copy_race_first=0 +copy_race_burst=12``
+   * - RC-3, return from scan shift
+     - derivation below
+     - not run
+     - not run
+     - none
+
+RC-2
+~~~~
+
+In the plain run COMMIT was still set after the core reset at the first 37 points and had been
+cleared by the copy from point 37 on, on both RTLs. With late capture the split moved by a point
+or two (39 and 38 kept), and seed 2 swept in steps of two cycles because its copy took 50 cycles
+(19 kept). At every kept point the copied write got ERROR, the stripe after ENABLE ran on the
+committed set and COMMIT then read 0::
+
+   COMMIT kept across the core reset at 37 of 64 points (K kept, c cleared by the copy): KKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKKccccccccccccccccccccccccccc
+   quickest re-arm: ENABLE set 18.762 ns after core_rst_n rose
+
+The stale acknowledge cannot meet a stripe start. The fabric side drops ``copy_ack`` on the edge
+after it sees the core reset, at most about 11.8 ns after ``core_rst_n`` falls (the core's reset
+state flop, the 889 ps bound and three ``hclk`` edges with a late first stage). The core sees that fall within six ``core_clk`` cycles and the 700 ps bound, about
+17.8 ns after the fall. A stripe start needs ENABLE seen high after the core has left reset with
+ENABLE low, and the quickest re-arm above sets ENABLE 28.8 ns after the fall at a 10 ns reset,
+so the core sees it about 13 ns after the stale acknowledge has gone. The core's START state
+also waits for a low acknowledge. The frozen RTL passes as well, because the patch does not
+touch the core end.
+
+RC-3
+~~~~
+
+Every kind of variant fails on the frozen RTL at some of its settings, so each reaches the race
+that the hold-off closes. The second ``hresetn`` recreates DR-29 on the core's new request, and at gaps of 3 to 6
+the frozen RTL loses the COMMIT even without late capture::
+
+   ERROR test=recovery at 435045.970 ns: COMMIT after the copy that hresetn met 1 hclk cycles after the offer: 0x004 reads 0x00000001, expected 0x00000003
+   [434954000] %Error: rukbat_nr.sv:465: Assertion failed in rukbat_nr_tb.dut: working copy loaded from a set that was not committed
+
+The first line is from gap 3 plain, the second from gap 3 with seed 1. A longer ``hresetn`` or a
+later COMMIT narrows the window, and the frozen RTL fails there only with late capture.
+
+To place the burst, a scratch copy of the testbench (not committed) printed the fabric's copy
+state on each edge of the plain sweep on the patched RTL. At every point the first copy after
+the reset entered LOCK on edge 8, raised ``copy_ack`` on edge 10 and cleared COMMIT on edge 16.
+Late capture can only delay these edges. The 12 writes of the burst land on edges 2 to 13, five
+of them in the hold-off and six in the open copy. Outside make, the testbench of commit e18e0d5
+was also run plain on the patched copy with longer bursts. A burst of 15 (up to edge 16, where
+the clear wins) passed, and a burst of 16 failed with STRIPE_LINES refused 64 times. Its last write comes after the copy and sets a COMMIT that no stripe can take, so this is
+a limit of the bench and not a fault. On the frozen RTL the burst of 12 fails the same way,
+because the copy that it opens for the stale request clears COMMIT before the burst ends.
+
+The return from scan shift was derived, not simulated, because the scan flops exist only in the
+layout. Shift leaves any value in ``request_holdoff`` (up to 7) and in ``request_armed``, as in
+every other flop of chain 7. The integration notes (Modes and scan shift) require both resets,
+with both clocks running, before function resumes. ``hresetn`` loads 5 into the counter and
+clears ``request_armed``, the copy state, ``copy_ack`` and COMMIT on every edge that it is low,
+so the hold-off starts as after any fabric reset. The counter only counts down and stops at
+zero, so no value that shift leaves can hold it, and a value of 6 or 7 would only lengthen the
+first hold-off.
+
+Not run or not covered:
+
+- At points where the copy had cleared COMMIT before the core reset, the re-arm writes COMMIT
+  again as the case asks, so those points would not show a COMMIT cleared without a load.
+- A driver that sets ENABLE without waiting for STATUS.DISARMED to clear was not run.
+- The variants run on the RTL only, with the parameters listed. No run is on the ECO'd netlist.
 
 Logic delta
 -----------
@@ -396,7 +554,8 @@ What remains
   runs ``test=recovery`` with ``+copy_race_first=0``, so that the ECO sign-off's configured bench
   sweeps COMMIT from the offer. It stops when design.json has no single plain recovery run (tried
   on a copy without it). No sign-off bench has run with it yet.
-- The specification (Registers and table copy, Resets) must state the hold-off. DR-29 closes and
-  the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
+- DR-29 closes and the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
+  The specification (Registers and table copy, Resets) states the hold-off as the patched
+  design's behaviour.
 - The sign-off configuration repeats the base one and should share a common file with it once
   the ECO lands.
