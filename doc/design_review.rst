@@ -7,7 +7,10 @@ from a later review of the routed design, which read the block matcher against t
 workload. DR-21 to DR-28 are misses that sign-off, the own checks and the flow's reports
 found while runs 06b and 07 closed the frozen RTL. Each was fixed in the flow with the RTL
 unchanged, or stands open. DR-29 is a fault of the frozen RTL that a bench run written for a
-surviving mutant found, and stands open.
+surviving mutant found, and stands open. RC-2 and RC-3 come from a review of the copy race patch
+by reading, which found no fault in the handshake. Each case it traced has since been given a
+bench run on the patched and the frozen RTL, or a written derivation where no bench can reach it.
+Those runs are not part of ``make ci``. ``make eco-rtl-check`` runs them on the patched copy.
 
 The last column names what shows each fix: a testbench run (``test=NAME``), an own check (its
 make target), a sign-off check on a named run, or a run record. "Open" means that no such run
@@ -346,3 +349,57 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        synchronisers too, beside every other bench run. The ECO stage's register slave at global
        routing is proved equal to the patched one in ``make eco-copy-race-check``
        (eco/README.rst); detailed routing and the ECO's sign-off have not run
+   * - RC-2
+     - low
+     - The core end of the copy handshake still waits for a low acknowledge after ``core_rst_n``,
+       and the fabric side can raise ``copy_ack`` until it sees the core reset, about 10 ns after
+       ``core_rst_n`` falls, so the core could take a stale acknowledge. Read as benign, because
+       COMMIT stays set across the core reset, copied writes stay refused and the committed set
+       is loaded.
+     - None. After a core reset the input stays disarmed until the core has seen ENABLE low, so
+       the quickest re-arm that the driver sequence allows reaches the handshake about 13 ns
+       after the stale acknowledge has gone (Copy race patch, Review cases).
+     - bench run ``test=reset_min +core_race=1``: a core reset at 64 points, one or two
+       ``core_clk`` cycles apart, from the stripe offer past the copy, ENABLE cleared in the reset
+       and the input re-armed as soon as STATUS allows. Where COMMIT is still set (37 of 64
+       points plain), a copied write gets ERROR, ENABLE alone is written and the next stripe runs
+       on the committed set and clears COMMIT. Passes on the frozen and the patched RTL, also with
+       late-capturing synchronisers, in ``make eco-rtl-check``
+   * - RC-3a
+     - none found
+     - Hold-off against an ``hresetn`` longer than two cycles that meets a copy, with COMMIT in
+       the first cycle after it.
+     - None needed. The counter is held at its load value for the whole reset.
+     - bench runs ``test=recovery +copy_race_first=0 +copy_race_reset=N`` for 3, 4 and 8
+       cycles. Pass on the patched RTL. The frozen RTL fails at 3 cycles with late-capturing
+       synchronisers (seeds 2 and 3)
+   * - RC-3b
+     - none found
+     - A second ``hresetn`` inside the hold-off, after a COMMIT in the first cycle after the
+       first one, so that the second reset can meet the core's new request while it crosses.
+     - None needed. The second reset loads the counter again.
+     - bench runs ``test=recovery +copy_race_first=0 +copy_race_second=G`` for gaps of 1 to 6
+       cycles. Pass on the patched RTL. The frozen RTL fails at gaps of 3 to 6, plain and with
+       late-capturing synchronisers
+   * - RC-3c
+     - none found
+     - COMMIT written in a later cycle of the hold-off, or in every cycle of it.
+     - None needed. The hold-off does not depend on COMMIT.
+     - bench runs ``test=recovery +copy_race_first=0 +copy_race_commit=D`` for cycles 2 to 6 and
+       ``+copy_race_burst=6``. Pass on the patched RTL. The frozen RTL fails at cycles 2 and 3
+       and with the burst, with late-capturing synchronisers only
+   * - RC-3d
+     - none found
+     - COMMIT written again while the first copy after the fabric reset is open.
+     - None needed. Such a write has no effect and one copy is taken (interface description,
+       Where requests meet).
+     - bench run ``test=recovery +copy_race_first=0 +copy_race_burst=12`` (writes on edges 2 to
+       13 after ``hresetn``, the copy open from edge 8 and COMMIT cleared on edge 16). Passes on
+       the patched RTL and fails on the frozen RTL, plain and with late-capturing synchronisers
+   * - RC-3e
+     - none found
+     - Return from scan shift to function with the hold-off counter loaded by the shift.
+     - None needed. The integration notes require both resets after shift, and ``hresetn``
+       loads the counter.
+     - written derivation (Copy race patch, Review cases). Not simulated, because the scan flops
+       exist only in the layout
