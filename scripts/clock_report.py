@@ -142,6 +142,41 @@ def port_registers(design, macro):
     return {instance.getName(): instance for instance in found}
 
 
+def plain(instance):
+    return instance.replace("\\", "")
+
+
+def leaf_net(design, clock_pin, arrival):
+    # Every pin on the net that clocks the register, with the cell or port that drives it.
+    net = clock_pin.getNet()
+    driver = net.getFirstOutput()
+    if driver is not None:
+        driver_name, driver_cell = driver.getInst().getName(), driver.getInst().getMaster().getName()
+    elif net.getBTerms():
+        driver_name, driver_cell = net.getBTerms()[0].getName(), "port"
+    else:
+        sys.exit(f"the clock net {net.getName()} has no driver")
+    sinks = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        if is_clock_gate(master):
+            kind = "gate"
+        elif master.isBlock():
+            kind = "macro"
+        elif master.isSequential():
+            kind = "register"
+        else:
+            sys.exit(f"the clock net {net.getName()} also reaches {design.getITermName(iterm)}")
+        sinks.append({"name": iterm.getInst().getName(), "kind": kind, "arrival": arrival(iterm)})
+    sinks.sort(key=lambda sink: plain(sink["name"]))
+    # Skew within the net counts registers and macros, as the clock rows do, and not gate pins.
+    clocked = [sink["arrival"] for sink in sinks if sink["kind"] != "gate"]
+    return {"net": net.getName(), "driver": driver_name, "driver_cell": driver_cell, "sinks": sinks,
+            **spread(clocked)}
+
+
 def spread(values):
     return {
         "count": len(values),
@@ -167,6 +202,7 @@ def run_session(arguments):
 
     clocks = {}
     sram_rows = []
+    clocked_registers = {}
     for clock, port in clock_sources(design):
         bterm = block.findBTerm(port)
         if bterm is None or bterm.getNet() is None:
@@ -233,6 +269,19 @@ def run_session(arguments):
                          "registers": sum(1 for leaf in leaves if leaf[0] == "register"),
                          "macros": sum(1 for leaf in leaves if leaf[0] == "macro"),
                          "branches": branch_rows}
+        for kind, iterm, gates, time in leaves:
+            if kind == "register":
+                clocked_registers[plain(iterm.getInst().getName())] = (clock, iterm, gates)
+
+    # NAMED LEAVES
+    for register in arguments.leaf:
+        if plain(register) not in clocked_registers:
+            sys.exit(f"leaf register {register} is not a register on any clock")
+        clock, iterm, gates = clocked_registers[plain(register)]
+        leaf = leaf_net(design, iterm, arrival)
+        leaf["register"] = iterm.getInst().getName()
+        leaf["gate"] = gates[-1] if gates else None
+        clocks[clock].setdefault("leaves", []).append(leaf)
 
     # A macro whose clock pin the walk never reached is off the tree.
     clocked = {row["macro"] for row in sram_rows}
@@ -276,6 +325,13 @@ def print_corner(result, detail):
                           f"{'':21} {fine_row['count']:6d} {format_ps(fine_row['min'])} "
                           f"{format_ps(fine_row['mean'])} {format_ps(fine_row['max'])} "
                           f"{format_ps(fine_row['skew'])}")
+        for leaf in figures.get("leaves", []):
+            print(f"\n  leaf of {leaf['register']}: net {leaf['net']}, driven by {leaf['driver']} "
+                  f"({leaf['driver_cell']}), {'below ' + leaf['gate'] if leaf['gate'] else 'no clock gate above'}")
+            for sink in leaf["sinks"]:
+                print(f"    {sink['name']:60} {sink['kind']:9} {sink['arrival']:7.1f}")
+            print(f"    {leaf['count']} sinks, insertion {leaf['min']:.1f} to {leaf['max']:.1f} ps, "
+                  f"mean {leaf['mean']:.1f}, skew {leaf['skew']:.1f} ps")
     if result["srams"]:
         print(f"\n  {'SRAM clock pin':40} {'branch':28} {'clock':>7} {'ports':>6} "
               f"{'ports min':>9} {'mean':>7} {'max':>7} {'lead':>7}")
@@ -328,6 +384,8 @@ def run_report(arguments):
                 command += ["--spef", spefs[corner]]
             for path in arguments.rc:
                 command += ["--rc", path]
+            for register in arguments.leaf:
+                command += ["--leaf", register]
             try:
                 session = subprocess.run(command, capture_output=True, text=True)
             except OSError as error:
@@ -343,6 +401,7 @@ def run_report(arguments):
     for result in results:
         print_corner(result, arguments.detail)
     if arguments.json:
+        pathlib.Path(arguments.json).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(arguments.json).write_text(json.dumps(results, indent=1))
 
     failures += judge(results)
@@ -367,6 +426,8 @@ def main():
                         help="Tcl with wire RC, sourced after the platform's for estimates")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--detail", action="store_true", help="list every fine gate")
+    parser.add_argument("--leaf", action="append", default=[],
+                        help="register whose clock net is reported with all its sinks")
     parser.add_argument("--json")
     parser.add_argument("--session", choices=sorted(LIBRARY_CORNERS), help=argparse.SUPPRESS)
     parser.add_argument("--out", help=argparse.SUPPRESS)
