@@ -39,26 +39,37 @@ cts: place
 
 # CLOCK REPORT
 # Insertion and skew at SS and FF, on the tree's placement estimate or on the final extraction.
+
+# CLOCK_LEAF names a register whose clock net is reported with every sink on it. Register names
+# hold a $, so the value is read unexpanded.
+CLOCK_LEAF ?=
+LEAF_OPTION = $(if $(value CLOCK_LEAF), --leaf '$(value CLOCK_LEAF)')
+
 clock-report-cts:
-	python3 scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --rc flow/clock_wire_rc.tcl \
+	python3 scripts/clock_report.py --odb $(RESULTS)/4_cts.odb --rc flow/clock_wire_rc.tcl$(LEAF_OPTION) \
 		--threads $(NUM_CORES) --json $(FLOW_WORK)/reports/asap7/rukbat_nr/base/clock_report.json
 
 # The final report also writes doc/clock_report.rst with the power figures of make idle-power, and
 # writes it when a limit is missed, so that the document shows the miss. The target then fails.
-CLOCK_JSON := build/clock_report.json
+# A flow variant sets FINAL_RESULTS and CHECK_SUFFIX, so that its report, power figures and
+# document stand beside the release's.
+CHECK_SUFFIX ?=
+CLOCK_JSON := build/clock_report$(CHECK_SUFFIX).json
+CLOCK_DOC := doc/clock_report$(CHECK_SUFFIX).rst
 RUN ?= an unnamed run
-POWER_JSON := build/idle_power/idle_power.json
+POWER_DIR := build/idle_power$(CHECK_SUFFIX)
+POWER_JSON := $(POWER_DIR)/idle_power.json
 
 clock-report: $(FINAL_RESULTS)/6_final.odb
 	rm -f $(CLOCK_JSON)
 	python3 scripts/clock_report.py --odb $(FINAL_RESULTS)/6_final.odb \
-		--spef $(FINAL_RESULTS)/6_final.spef $(FINAL_RESULTS)/6_final.spef \
+		--spef $(FINAL_RESULTS)/6_final.spef $(FINAL_RESULTS)/6_final.spef$(LEAF_OPTION) \
 		--threads $(NUM_CORES) --json $(CLOCK_JSON); status=$$?; \
-	$(MAKE) --no-print-directory doc/clock_report.rst || status=1; \
+	$(MAKE) --no-print-directory $(CLOCK_DOC) || status=1; \
 	exit $$status
 
-doc/clock_report.rst: $(CLOCK_JSON) $(POWER_JSON) scripts/clock_report_doc.py
-	python3 scripts/clock_report_doc.py --clock $(CLOCK_JSON) --power $(POWER_JSON) --out $@ --run "$(RUN)"
+$(CLOCK_DOC): $(CLOCK_JSON) $(POWER_JSON) scripts/clock_report_doc.py
+	python3 scripts/clock_report_doc.py --clock $(CLOCK_JSON) --power $(POWER_JSON) --out $@ --run "$(RUN)"$(LEAF_OPTION)
 
 $(CLOCK_JSON):
 	@echo "CLOCK REPORT DOCUMENT FAIL: $@ does not exist, scripts/clock_report.py wrote none"; exit 1
@@ -263,15 +274,26 @@ sync-skew:
 
 scan-shift: $(FINAL_ODB)
 	scripts/scan_shift --netlist $(FINAL_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
-		--out build/scan_shift --threads 4
+		--out build/scan_shift$(CHECK_SUFFIX) --threads 4
 
 cell-shares: $(FINAL_ODB)
 	openroad -exit -no_init -python scripts/cell_shares.py --odb $(FINAL_ODB)
 
 idle-power: $(FINAL_ODB)
-	scripts/idle_power --odb $(FINAL_ODB) --spef $(FINAL_RESULTS)/6_final.spef --out build/idle_power --threads 4
+	scripts/idle_power --odb $(FINAL_ODB) --spef $(FINAL_RESULTS)/6_final.spef --out $(POWER_DIR) --threads 4
 
 own-checks: xcheck sync-skew scan-shift cell-shares idle-power clock-report
+
+# The same checks on the final database of the variant copy_race, each output named with the
+# suffix _copy_race. make eco-rtl-check on the patched RTL takes the place of xcheck and sync-skew,
+# the scan shift reads the variant's chain file, and the clock report lists the hclk net of
+# request_armed, which the ECO's three flops joined.
+COPY_RACE_LEAF := u_ahb_regs/request_armed$$_SDFF_PN0_
+
+.PHONY: own-checks-copy-race
+own-checks-copy-race:
+	$(MAKE) --no-print-directory eco-rtl-check scan-shift-copy-race cell-shares idle-power clock-report \
+		FINAL_RESULTS=$(COPY_RACE_RESULTS) CHECK_SUFFIX=_copy_race CLOCK_LEAF='$(COPY_RACE_LEAF)'
 
 # LAYOUT PICTURES
 # Cells by unit and cell density of the final database. The cell boxes are read in openroad and
