@@ -365,6 +365,10 @@ The Makefile's copy race section leaves ``make eco`` and ``make final`` as they 
        build/eco_rtl/design_patched.json
    * - ``eco-copy-race-check``
      - the check above, up to global routing on a copy
+   * - ``own-checks-copy-race``
+     - ``make eco-rtl-check``, then the scan shift with the variant's chain file, cell shares, idle
+       power and the clock report with the ``hclk`` net of ``request_armed`` on the variant's final
+       database, each written under a name ending in ``_copy_race``
 
 ``signoff/rukbat_nr_eco.toml`` is a draft of the ECO's own sign-off configuration, named
 ``rukbat_nr-copy_race``. It includes the same locked limits file, takes the patched design file,
@@ -388,8 +392,8 @@ What remains
 - The patched whole synthesis (``make eco-copy-race-synth``) and the sign-off run with
   signoff/rukbat_nr_eco.toml, which also tests its paths, the keep list and the except names. The
   removed gate's name comes from the frozen synthesis and will be wrong if that ever changes.
-- The own checks on the variant's final database (scan shift, cell shares, idle power, clock
-  report).
+- The own checks on the variant's final database (``make own-checks-copy-race``). The clock
+  report's ``--leaf`` has run only on the base design's clock tree (own checks record).
 - No testbench run on the ECO'd netlist. The proof above stands in for it until the sign-off's
   gate simulation, bench, coverage and mutant checks run on the patched design.
 - The patched design file (``scripts/design_patched``, written by ``make eco-copy-race-synth``)

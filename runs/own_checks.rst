@@ -165,3 +165,63 @@ All own checks ran on the final database, netlist and SPEF of run 06b (frozen RT
 The idle figure is standard-cell power from zero-delay simulation of the final netlist with
 extracted parasitics, so glitch power is left out; the SRAMs draw 47.4 mW at full load and 1.93
 mW idle by their Liberty figures, which the limit does not count.
+
+Clock net of one register (``--leaf``)
+---------------------------------------
+
+The copy race ECO adds three ``request_holdoff`` flops to the ``hclk`` net that clocks
+``u_ahb_regs/request_armed$_SDFF_PN0_``, so its clock report must show that net on its own.
+``scripts/clock_report.py --leaf REGISTER`` finds the register among the sinks of the clock walk
+and reports, at each corner, the net on its clock pin, the cell that drives it, every sink on the
+net with its arrival, and the spread of those arrivals. ``scripts/clock_report_doc.py --leaf``
+adds the same as a subsection after the gated branches, and ``make own-checks-copy-race`` passes
+it through ``CLOCK_LEAF``.
+
+We ran ``make clock-report-cts NUM_CORES=3 CLOCK_LEAF='u_ahb_regs/request_armed$_SDFF_PN0_'`` on a
+copy of the base clock tree database (``4_cts.odb`` of a fresh build of commit 29c4188), with
+placement estimates, in 91 s:
+
+.. code-block:: text
+
+   leaf of u_ahb_regs/request_armed$_SDFF_PN0_: net clknet_3_7__leaf_hclk_regs, driven by clkbuf_3_7__f_hclk_regs (BUFx24_ASAP7_75t_SL), no clock gate above
+   ...
+   10 sinks, insertion 216.4 to 219.3 ps, mean 217.3, skew 2.9 ps
+   PASS  skew at most 80 ps and insertion at most 350 ps at slow, fast
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - min (ps)
+     - max (ps)
+     - skew (ps)
+   * - SS
+     - 10
+     - 216.4
+     - 219.3
+     - 2.9
+   * - FF
+     - 10
+     - 140.0
+     - 142.7
+     - 2.7
+
+The ten sinks are ``request_armed``, ``copy_req_seen``, ``copy_ack``, ``commit_pending``,
+``copy_state[1]``, ``irq_status[1]``, ``read_valid``, ``settle_count[1]`` and the two flops of
+``u_frame_error_receiver``. These are estimates on an unrouted tree.
+
+On the same database without ``--leaf``, the script gave the same JSON and printed the same report
+as the version before the option. The document written from that JSON by both versions of the
+generator was the same byte for byte, and so was the one written without the option from the JSON
+with the leaf. Idle power has not run on this database, so these documents took a placeholder
+power file and were not kept.
+
+Seen to fail: ``--leaf u_ahb_regs/request_armed`` (no register of that name) fails both corner
+sessions with "leaf register u_ahb_regs/request_armed is not a register on any clock", and the
+script exits 1. The generator fails (CLOCK REPORT DOCUMENT FAIL) when the JSON holds no net for
+the named register, tried with the JSON written without the option and with a register that the
+base design does not have (``request_holdoff[0]``).
+
+Not run: the variant ``copy_race`` has no final database yet, so ``make own-checks-copy-race``
+has not run, and neither has the clock report with the option on extracted parasitics.
