@@ -7,8 +7,9 @@ from a later review of the routed design, which read the block matcher against t
 workload. DR-21 to DR-28 are misses that sign-off, the own checks and the flow's reports
 found while runs 06b and 07 closed the frozen RTL. Each was fixed in the flow with the RTL
 unchanged, or stands open. DR-29 is a fault of the frozen RTL that a bench run written for a
-surviving mutant found, and stands open. RC-2 and RC-3 come from a review of the copy race patch
-by reading, which found no fault in the handshake. Each case it traced has since been given a
+surviving mutant found, and stands open. RC-1 to RC-3 come from a review of the copy race patch
+by reading. RC-1 found the scan figures that the integration notes give for the ECO'd part wrong.
+RC-2 and RC-3 found no fault in the handshake, and each case they traced has since been given a
 bench run on the patched and the frozen RTL, or a written derivation where no bench can reach it.
 Those runs are not part of ``make ci``. ``make eco-rtl-check`` runs them on the patched copy.
 
@@ -349,6 +350,20 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        synchronisers too, beside every other bench run. The ECO stage's register slave at global
        routing is proved equal to the patched one in ``make eco-copy-race-check``
        (eco/README.rst); detailed routing and the ECO's sign-off have not run
+   * - RC-1
+     - serious
+     - The ECO adds three flops to chain 7, so it grows from 782 to 785 flops. Every scan flop
+       inverts, so the odd chain returns the complement of what was shifted in. The integration
+       notes gave stale lengths (788 for chain 7) and "the bit shifted in" for it, so a tester
+       following them would fail every compare on ``scan_out[7]`` of the ECO'd part.
+     - The chain file of each release (clock, ports, length, polarity and order of each chain) is
+       a hand-off view, ``rukbat_nr_scan_chains.txt``, written by ``make views`` and compared by
+       sign-off's rebuilt check with the committed copy. The integration notes' chain table is
+       generated from the views of 1.0 and 1.1 (``make chain-table``).
+     - own check ``make scan-shift`` compares ``scan_out`` with the view's length and polarity,
+       and ``make scan-shift-bad`` sees it fail on a copy of the view with chain 3 two flops
+       longer and on one with chain 7's polarity reversed. The view of 1.1 and its shift are open
+       until the ECO's final database exists
    * - RC-2
      - low
      - The core end of the copy handshake still waits for a low acknowledge after ``core_rst_n``,
