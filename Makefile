@@ -395,7 +395,7 @@ eco-rtl-synth: eco-rtl
 COPY_RACE_RESULTS := $(FLOW_WORK)/results/asap7/rukbat_nr/copy_race
 COPY_RACE_VIEWS := $(CURDIR)/build/views_copy_race
 COPY_RACE_CHECK := $(CURDIR)/build/eco_copy_race/check
-COPY_RACE_ENV = ECO_IN=$(FINAL_RESULTS)/5_route.odb ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_THREADS=$(NUM_CORES) \
+COPY_RACE_ENV = ECO_IN=$(FINAL_RESULTS)/5_route.odb ECO_START_LOG=$(FINAL_RESULTS)/eco_slew.log ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_THREADS=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 .PHONY: eco-copy-race final-copy-race views-copy-race scan-shift-copy-race eco-copy-race-synth eco-copy-race-check

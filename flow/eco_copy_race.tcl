@@ -19,17 +19,18 @@ source [file dirname [info script]]/upper_layer_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc eco_wire_length {} {
-  set length 0
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      incr length [$wire getLength]
-    }
+# The router prints the design's total wire length after each detailed routing. The start
+# database's figure is the last one in the log of the stage that routed it.
+proc eco_wire_length {log} {
+  set stream [open $log]
+  set totals [regexp -all -inline {Total wire length = ([0-9.]+) um} [read $stream]]
+  close $stream
+  if {[llength $totals] == 0} {
+    error "eco_copy_race: $log gives no total wire length"
   }
-  return [expr {double($length) / [$::block getDbUnitsPerMicron]}]
+  return [lindex $totals end]
 }
-set start_length [eco_wire_length]
+set start_length [eco_wire_length $::env(ECO_START_LOG)]
 
 proc eco_inst {name} {
   set inst [$::block findInst $name]
@@ -379,7 +380,7 @@ if {$markers > 0 || [lindex $counts end] > 0} {
 set stream [open $out/touched_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
 close $stream
-set end_length [eco_wire_length]
+set end_length [eco_wire_length $::env(ECO_LOG)]
 puts [format "eco_copy_race: %d cells added, 1 removed, %d nets routed again, wire %.1f um before, %.1f um after (%+.1f um)" \
         [llength $added] [dict size $touched] $start_length $end_length [expr {$end_length - $start_length}]]
 
