@@ -458,7 +458,8 @@ eco-copy-race-check: eco-rtl-synth
 # Release 1.0's own sign-off is not on the way. The patched synthesis, which sign-off's
 # equivalence needs, runs beside the base flow's synthesis. The own checks run beside sign-off,
 # with the patched RTL's bench in a folder of its own, since sign-off reads build/eco_rtl, and
-# are followed by the five worst setup paths at SS and hold paths at FF.
+# are followed by the five worst setup paths at SS and hold paths at FF and the abstract check of
+# the new views.
 COPY_RACE_SIGNOFF := build/signoff/rukbat_nr-copy_race
 COPY_RACE_RELEASE := $(CURDIR)/build/release_copy_race
 SIGNOFF_ARGS ?=
@@ -476,6 +477,7 @@ signoff-copy-race:
 	signoff run signoff/rukbat_nr_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff_copy_race.log 2>&1 & signoff=$$!; \
 	$(MAKE) --no-print-directory -k own-checks-copy-race ECO_RTL=$(CURDIR)/build/eco_rtl_check; own=$$?; \
 	$(MAKE) --no-print-directory worst-paths FINAL_RESULTS=$(COPY_RACE_RESULTS) || own=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_VIEWS=$(COPY_RACE_VIEWS) || own=1; \
 	wait $$signoff; status=$$?; \
 	grep -E "^(PASS|FAIL|N/A|ERROR) |^SIGNOFF " build/signoff_copy_race.log; \
 	$(MAKE) --no-print-directory release RELEASE=$(COPY_RACE_RELEASE) VIEWS=$(COPY_RACE_VIEWS) \
