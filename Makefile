@@ -151,7 +151,7 @@ chain-view:
 
 # The chain table of the integration notes, from the committed view of each release in order
 # (RELEASE=VIEW).
-CHAIN_RELEASES ?= 1.0=views/rukbat_nr_scan_chains.txt
+CHAIN_RELEASES ?= 1.0=views/rukbat_nr_scan_chains.txt 1.1=views/copy_race/rukbat_nr_scan_chains.txt
 
 chain-table:
 	scripts/chain_table --doc doc/integration.rst $(CHAIN_RELEASES)

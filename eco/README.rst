@@ -7,10 +7,10 @@ request that was still crossing when the reset came can no longer open one. The 
 frozen and its layout is signed off, so the fix stands as a patch that make applies to a copy of
 the RTL, and it will reach the layout as a functional ECO on the routed database.
 
-**The patch is not in the layout.** The ECO stage (``flow/eco_copy_race.tcl``) is written and has
-been run on a copy of run 08e's routed database up to global routing, with no detailed routing.
-The routed database, the hand-off views and every sign-off run are still of the frozen RTL, and
-the fault stays in signoff/pending as ``copy_race`` until the ECO is built and signed off.
+The ECO stage (``flow/eco_copy_race.tcl``) has run to the end on release 1.0's routed database in
+run 10 (runs/run10_copy_race.rst), which also ran the ECO's own sign-off. Release 1.0 and its
+views, in views/, still carry the fault, and ``copy_race`` stays in signoff/pending until a
+release 1.1 built in one go from a clean checkout passes its sign-off.
 
 Fault
 -----
@@ -498,6 +498,36 @@ other 35 are ports of the chip and are compared directly.
 The scan shift passes with the new chain file (7 chains of 2,218 to 2,219 flops and chain 7 of 785,
 1,571 checks on chain 7, 159 s to build, 2.8 GB). With the base chain file on the same netlist it
 fails with 645 errors on chain 7, from position 265 on.
+
+ECO run
+-------
+
+Run 10 rebuilt release 1.0 from a fresh clone (commit 29c4188) to its final database, whose
+netlist and database have the SHA-256 of run 09's (``c166544a...``, ``24df0955...``). The stage
+then ran on its routed database after the slew step, from commit 8a5a18a, with eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - cells added
+     - 16: three SDFHx1 (LVT), nine RVT gates, four BUFx2 on the scan links
+   * - cells removed
+     - 1, the OA21x2 ``u_ahb_regs/_6585_``
+   * - cells moved or resized
+     - none; the new cells were legalised with every other cell locked
+   * - nets routed again
+     - 22: the 16 new nets, the clock leaf ``clknet_3_7__leaf_hclk_regs``, scan enable
+       (``net9912``), the ``hresetn`` branch (``net1065``), ``request_armed``'s output and the
+       two nets that lost the old gate
+   * - detailed routing
+     - 46 min at eight threads, 36 GB, 354 markers after the first pass and 0 after the seventh;
+       no DRT-1231 stop, so no other net lost its wires
+   * - wire length
+     - 663,010 um before, 663,052 um after (+42 um), the router's own totals
+   * - chain 7
+     - 785 flops, ``request_holdoff[0..2]`` at positions 264 to 266 after ``request_armed``
 
 Make targets and sign-off configuration
 ---------------------------------------
