@@ -664,6 +664,34 @@ The differences come from the models, not from the parent:
 The check therefore shows that the views agree with the budgets to within these margins. It
 does not replace the block's own sign-off at its ports.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the copy race fix (DR-29) made as a functional ECO on its routed
+database. The outline, pins, grid, placement and clock tree of 1.0 are kept, apart from 16 new
+cells beside ``u_ahb_regs/request_armed`` and the one gate that they replace, and only the 22
+nets that touch them were routed again (Copy race patch, ECO run). For the parent the changes
+are these.
+
+- After ``hresetn`` rises, the fabric end opens no table copy for six ``hclk`` cycles, so the
+  first copy after a fabric reset can start up to six ``hclk`` cycles (15 ns) later than in 1.0.
+  A COMMIT written in that time is kept and taken by the copy that follows. Nothing else changes
+  at the ports or in the register map.
+- Chain 7 grows from 782 to 785 flops and returns the complement of the first bit shifted in.
+  Chains 0 to 6 are unchanged (Scan chains). The tester must take the chain view of 1.1.
+- The abstract is byte for byte that of 1.0, so the pins, layers and blockages are unchanged.
+- The timing models, SDC views and reference arrivals are renewed. The register nearest the
+  mean arrival, which the port budgets count from, is another one at every corner for both
+  clocks, and its arrivals moved by at most 2.3 ps. Most ``hclk`` arcs of the models moved by
+  up to 2.5 ps with it. The counter adds paths from ``hresetn``, whose setup arcs grew by up to
+  9.7 ps at SS and whose larger hold arc fell from 75.7 to 71.7 ps at SS (the other rose from
+  43.9 to 63.4 ps).
+
+A metal-only form of this ECO was not possible. The layout of 1.0 carries no spare cells, so the
+three flops and thirteen gates had to be placed in sites freed of fill, which changes the base
+layers as well as the metal. Spare flops and gates spread through the core at the next full
+build would allow a fix of this size in metal alone.
+
 Open items
 ----------
 
@@ -674,9 +702,12 @@ Open items
   passes on run 09's views.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
   (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
-- A COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can be lost when the
-  reset meets a copy request still crossing to the fabric side, and the next stripe then runs
-  on the old tables (DR-29). No software workaround has been tested.
+- In release 1.0 a COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can
+  be lost when the reset meets a copy request still crossing to the fabric side, and the next
+  stripe then runs on the old tables (DR-29). No software workaround has been tested. Release
+  1.1 carries the fix, and is released once its build from a clean checkout passes sign-off.
+- The layout has no spare cells, so a later fix needs new cells in the base layers, as the copy
+  race ECO did. Spare flops and gates belong in the next full build.
 - The synthesis has 86,801 logic cells, about 1.7 times the 50,000 planned.
 - SRAM paths and power rest on a typical-only view (see SRAM timing view).
 - Capture with ``test_mode`` high is not a constrained mode, and both clocks shifting at once
