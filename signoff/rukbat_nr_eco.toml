@@ -28,15 +28,15 @@ gds = "build/flow/results/asap7/rukbat_nr/$variant/6_final.gds"
 
 # COPY RACE ECO
 # The start is the final database of the frozen RTL. The ECO adds three flops on the hclk leaf of
-# request_armed with their gates and scan buffers, removes the gate that drove request_armed's D,
-# and places fill again around the new cells, so those names are excepted from the clock tree and
-# placement.
+# request_armed, which change the clock tree, and removes the gate that drove request_armed's D,
+# which changes the placement. Only those names are excepted: the new gates and buffers move no
+# cell, and the fill placed again around them is no change either.
 [frozen]
 start = "build/flow/results/asap7/rukbat_nr/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["u_ahb_regs/request_holdoff*", "u_ahb_regs/request_armed_next_gate", "u_ahb_regs/_6585_", "FILLER_*"]
-reason = "functional ECO of the copy race patch: the request_holdoff flops join the hclk leaf of request_armed with their gates and scan buffers, the OA21 that fed request_armed goes, and fill is placed again around the new cells"
+except = ["u_ahb_regs/request_holdoff*", "u_ahb_regs/_6585_"]
+reason = "functional ECO of the copy race patch: the three request_holdoff flops join the hclk leaf of request_armed, and the OA21 that fed request_armed goes"
 
 [[goal]]
 figure = "cells_moved"
