@@ -1,11 +1,6 @@
 include = "signoff/rukbat_nr.limits.toml"
 name = "rukbat_nr-copy_race"
 
-# The flow variant whose final database is judged. With variant = "eco" the same checks run on
-# release 1.0's database, where the bench's sweep from the offer must fail.
-[vars]
-variant = "copy_race"
-
 # The patched copy of the RTL that make eco-copy-race-synth writes, named from the project's root.
 design = "build/eco_rtl/design_patched.json"
 
@@ -20,6 +15,11 @@ patience = 4
 workload = "test=workload"
 from_ns = "random_start_ns"
 to_ns = "random_end_ns"
+
+# The flow variant whose final database is judged. With variant = "eco" the same checks run on
+# release 1.0's database, where the bench's sweep from the offer must fail.
+[vars]
+variant = "copy_race"
 
 [files]
 synth = "build/eco_flow/results/asap7/rukbat_nr/base/1_2_yosys.v"
