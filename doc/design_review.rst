@@ -342,14 +342,17 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        without a table load, so the next stripe runs on the old tables.
      - None in the frozen RTL. A patch in eco/ makes the fabric end open no copy in the first
        six ``hclk`` cycles after ``hresetn``, long enough for a request from before the reset to
-       leave its four flops, and drops the wait for a low request. It is to be applied to the
-       routed database as a functional ECO and is not in the layout.
+       leave its four flops, and drops the wait for a low request. It is applied to release
+       1.0's routed database as a functional ECO (``flow/eco_copy_race.tcl``), which makes
+       release 1.1.
      - open, in signoff/pending. ``test=recovery +copy_race_first=0`` fails at the points
        where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst).
        On the patched copy it passes in ``make eco-rtl-check``, with late-capturing
-       synchronisers too, beside every other bench run. The ECO stage's register slave at global
-       routing is proved equal to the patched one in ``make eco-copy-race-check``
-       (eco/README.rst); detailed routing and the ECO's sign-off have not run
+       synchronisers too, beside every other bench run. The ECO ran to the end on release
+       1.0's database in run 10 with no routing marker; sign-off's layout and timing checks
+       passed there, and design, bench, rtl, frozen and rebuilt passed with the corrected
+       configuration. DR-29 closes only with SIGNOFF PASS of ``make release-copy-race`` from a
+       clean checkout, which has not run
    * - RC-1
      - serious
      - The ECO adds three flops to chain 7, so it grows from 782 to 785 flops. Every scan flop
@@ -362,8 +365,9 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        generated from the views of 1.0 and 1.1 (``make chain-table``).
      - own check ``make scan-shift`` compares ``scan_out`` with the view's length and polarity,
        and ``make scan-shift-bad`` sees it fail on a copy of the view with chain 3 two flops
-       longer and on one with chain 7's polarity reversed. The view of 1.1 and its shift are open
-       until the ECO's final database exists
+       longer and on one with chain 7's polarity reversed. On run 10's ECO'd netlist the shift
+       passes with the view of 1.1 (chain 7 of 785 flops, inverted), and sign-off's rebuilt
+       check finds the committed views of 1.1 equal to the rebuilt ones
    * - RC-2
      - low
      - The core end of the copy handshake still waits for a low acknowledge after ``core_rst_n``,

@@ -558,38 +558,39 @@ The Makefile's copy race section leaves ``make eco`` and ``make final`` as they 
        power and the clock report with the ``hclk`` net of ``request_armed`` on the variant's final
        database, each written under a name ending in ``_copy_race``
 
-``signoff/rukbat_nr_eco.toml`` is a draft of the ECO's own sign-off configuration, named
+``signoff/rukbat_nr_eco.toml`` is the ECO's own sign-off configuration, named
 ``rukbat_nr-copy_race``. It includes the same locked limits file, takes the patched design file,
-sets ``files.synth`` to the patched whole synthesis for the equivalence, and reads the variant's
-final database and GDS. Its ``[frozen]`` table starts from the final database of the variant
-``eco`` and keeps ports, pins, pin order, outline, placement, clock tree and the supply layers M8,
-V8 and M9. Netlist, logic and base layers cannot be kept by a functional ECO. The new flops
-(``u_ahb_regs/request_holdoff*``), the removed gate (``u_ahb_regs/_6585_``) and fill (``FILLER_*``),
-which is placed again around the new cells, are excepted. Its own targets are no moved and no
-resized cell, and the added, removed and rerouted counts are recorded. The hand-off views are
-compared with build/views_copy_race. ``signoff validate`` accepts the file, and no check of it has
-run. The rest of the file repeats signoff/rukbat_nr.toml.
+sets ``files.synth`` to the patched whole synthesis for the equivalence, and reads the final
+database and GDS of the variant that ``variant`` names (``copy_race``; ``-D variant=eco`` points
+the same checks at release 1.0). Its ``[frozen]`` table starts from the final database of the
+variant ``eco`` and keeps ports, pins, pin order, outline, placement, clock tree and the supply
+layers M8, V8 and M9. Netlist, logic and base layers cannot be kept by a functional ECO. Only the
+new flops (``u_ahb_regs/request_holdoff*``), which join the clock tree, and the removed gate
+(``u_ahb_regs/_6585_``), which leaves the placement, are excepted. Run 10 showed that the new
+gates and the fill placed again around them count as no change, and the check fails on an
+excepted name that matches nothing. Its own targets are no moved and no resized cell, and the
+added, removed and rerouted counts are recorded. The hand-off views of 1.1 in views/copy_race are
+compared with build/views_copy_race. The rest of the file repeats signoff/rukbat_nr.toml.
+
+Note that the ``[vars]`` table must follow the top-level keys. In run 10's first sign-off it
+stood above ``design`` and ``patience``, which became variables, so that run read design.json
+and its frozen RTL. ``signoff validate`` accepted the file either way.
 
 What remains
 ------------
 
-- Detailed routing, fill and the final report of the variant (``make eco-copy-race`` and ``make
-  final-copy-race``), then its extraction, timing of the changed nets from extracted parasitics
-  and the clock leaf's skew. The stage's detailed routing, DRT-1231 recovery and fill have not run.
-- The hand-off views of the variant (``make views-copy-race``), committed once they pass.
-- The patched whole synthesis (``make eco-copy-race-synth``) and the sign-off run with
-  signoff/rukbat_nr_eco.toml, which also tests its paths, the keep list and the except names. The
-  removed gate's name comes from the frozen synthesis and will be wrong if that ever changes.
-- The own checks on the variant's final database (``make own-checks-copy-race``). The clock
-  report's ``--leaf`` has run only on the base design's clock tree (own checks record).
-- No testbench run on the ECO'd netlist. The proof above stands in for it until the sign-off's
-  gate simulation, bench, coverage and mutant checks run on the patched design.
-- The patched design file (``scripts/design_patched``, written by ``make eco-copy-race-synth``)
-  runs ``test=recovery`` with ``+copy_race_first=0``, so that the ECO sign-off's configured bench
-  sweeps COMMIT from the offer. It stops when design.json has no single plain recovery run (tried
-  on a copy without it). No sign-off bench has run with it yet.
-- DR-29 closes and the ``copy_race`` row leaves signoff/pending once the ECO's sign-off passes.
-  The specification (Registers and table copy, Resets) states the hold-off as the patched
-  design's behaviour.
-- The sign-off configuration repeats the base one and should share a common file with it once
-  the ECO lands.
+- ``make release-copy-race`` from a clean checkout with an empty build folder, with SIGNOFF PASS
+  of the complete sign-off and every own check. Run 10 did each step, but from several commits
+  and with a first sign-off that read the wrong design file.
+- The gate simulation of the corrected configuration on the ECO'd netlist, and the same
+  configuration's gate simulation failing on release 1.0's netlist (``signoff run
+  signoff/rukbat_nr_eco.toml -D variant=eco --only gatesim``), each in a sign-off run of its own
+  to the end (runs/run10_copy_race.rst says how far they came).
+- Coverage and mutants on the patched RTL with the corrected configuration.
+- DR-29 closes and the ``copy_race`` row leaves signoff/pending once the clean build of release
+  1.1 passes its sign-off. The specification (Registers and table copy, Resets) states the
+  hold-off as the patched design's behaviour.
+- The removed gate's name (``_6585_``) in the ``[frozen]`` except list comes from the frozen
+  synthesis. The stage finds the gate by its connections, so a new synthesis would run the stage
+  but need a new except list.
+- The sign-off configuration repeats the base one and should share a common file with it.

@@ -130,6 +130,18 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,244
      - ``run09_release.rst``
+   * - 10
+     - 623f01e with the copy race patch, release 1.0 rebuilt from a fresh clone of 29c4188, then
+       the ECO stage (8a5a18a)
+     - ECO'd final database, GDS and views; sign-off read the frozen design file and was stopped
+       after drc, then design, bench, rtl, frozen and rebuilt passed with the corrected one
+     - +35.4 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 15,246
+     - ``run10_copy_race.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
