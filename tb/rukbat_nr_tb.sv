@@ -2037,17 +2037,10 @@ module rukbat_nr_tb;
   // Cycles for which a COMMIT that no stripe can take yet must stay set
   localparam int COMMIT_HOLD_CYCLES = 40;
 
-  // From the sixth hclk cycle after the offer the fabric side has seen the copy request before
-  // hresetn. At the third and fourth the rise of the request is still crossing when hresetn ends,
-  // the frozen RTL opens a copy for it and loses the next COMMIT, so those points run only with
-  // +copy_race_first=0.
-  localparam int COPY_RACE_FIRST = 6;
-
   // A stripe that ENABLE or hresetn alone meets in mid-flight, a core reset during a table rewrite,
   // hresetn alone in each hclk cycle from a stripe's offer to past its copy, and COMMIT right after
   // a hresetn that meets a copy
   task automatic test_recovery();
-    int first_point;
     int race_reset_cycles;
     int second_reset_gap;
     int commit_cycle;
@@ -2155,9 +2148,6 @@ module rukbat_nr_tb;
     run_segment(3);
     stripe++;
     wait_stripes(stripe, stripe_budget(1));
-    if (!$value$plusargs("copy_race_first=%d", first_point)) begin
-      first_point = COPY_RACE_FIRST;
-    end
 
     // Variants of the hresetn that meets the copy: its length in cycles, a second one once that
     // many edges have seen the first released, the cycle of the COMMIT after it, and that many
@@ -2177,12 +2167,12 @@ module rukbat_nr_tb;
     if (race_reset_cycles < 2 || second_reset_gap < 0 || commit_cycle < 1 || commit_writes < 1) begin
       fail("copy_race_reset must be 2 or more, copy_race_commit and copy_race_burst 1 or more");
     end
-    for (int point = first_point; step_code(step_index + 1) == STEP_FABRIC_RESET; point++) begin
+    for (int point = 0; step_code(step_index + 1) == STEP_FABRIC_RESET; point++) begin
       @(negedge core_clk);
       #(0.1);
       core_reset_pulse(10.0);
-      expect_step(STEP_CORE_RESET, point > first_point);
-      if (point > first_point) begin
+      expect_step(STEP_CORE_RESET, point > 0);
+      if (point > 0) begin
         monitor_close(stripe);
         stripe++;
       end
