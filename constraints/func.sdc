@@ -57,6 +57,12 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# hreadyout is forced high while hresetn is low. hresetn is asserted asynchronously, so its fall
+# is no timed event, and the edge that releases it finds the data-phase flop at 1, so its rise
+# does not change hreadyout. The testbench asserts that hreadyout is 1 from the fall until the
+# first edge after the release.
+set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
+
 # SCAN PORTS
 # A free scan_en gets no outside budget, because its tree already reaches root gates that are
 # clocked well ahead of the mean register.

@@ -58,12 +58,14 @@ module ahb_regs #(
   logic        copy_req_delayed;
   logic        copy_req_seen;
   logic [1:0]  settle_count;
-  logic        suppress;
+  logic        receiver_hold;
+  logic        data_ready;
   logic        stripe_done_event;
   logic        frame_error_event;
 
   copy_state_t copy_state;
   copy_state_t copy_state_next;
+  logic [2:0]  request_holdoff;
   logic        request_armed;
   logic        copy_open;
   logic        commit_clear;
@@ -148,6 +150,8 @@ module ahb_regs #(
   end
 
   // EVENT RECEIVERS
+  // The receivers hold their events through the fabric's own reset and the two cycles after it,
+  // and discard the toggles of a core seen in reset.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       settle_count <= 2'd2;
@@ -156,27 +160,38 @@ module ahb_regs #(
     end
   end
 
-  assign suppress = (settle_count != 2'd0) | core_reset_seen;
+  assign receiver_hold = !hresetn | (settle_count != 2'd0);
 
   toggle_receiver u_stripe_done_receiver (
     .clk         (hclk),
     .toggle      (stripe_done_toggle),
-    .suppress    (suppress),
+    .hold        (receiver_hold),
+    .discard     (core_reset_seen),
     .event_pulse (stripe_done_event)
   );
 
   toggle_receiver u_frame_error_receiver (
     .clk         (hclk),
     .toggle      (frame_error_toggle),
-    .suppress    (suppress),
+    .hold        (receiver_hold),
+    .discard     (core_reset_seen),
     .event_pulse (frame_error_event)
   );
 
   // COPY HANDSHAKE
-  // After its own reset the fabric end waits until it has seen the request low, because a
-  // request still high then may be one that the core is about to withdraw. The core requests
-  // only on COMMIT, so a request that meets COMMIT low was raised before a fabric reset and
-  // is still crossing. It is ignored.
+  // The fabric end opens no copy in the first six cycles after its own reset. The core drops a
+  // request that met a reset of minimum length early enough for the second edge after the reset
+  // to sample it low, but earlier samples can still be rising through the four request flops
+  // when COMMIT is set again. The last of them leaves copy_req_seen on the fifth edge, so the
+  // sixth cycle is margin.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request_holdoff <= 3'd5;
+    end else if (request_holdoff != 3'd0) begin
+      request_holdoff <= request_holdoff - 3'd1;
+    end
+  end
+
   always_comb begin
     copy_state_next = copy_state;
     if (core_reset_seen) begin
@@ -216,7 +231,7 @@ module ahb_regs #(
     end else begin
       copy_state <= copy_state_next;
       copy_ack <= copy_state_next == COPY_ACK;
-      request_armed <= request_armed | !copy_req_seen;
+      request_armed <= request_holdoff == 3'd0;
     end
   end
 
@@ -244,15 +259,19 @@ module ahb_regs #(
     if (!hresetn) begin
       write_valid <= 1'b0;
       read_valid <= 1'b0;
-      hreadyout <= 1'b1;
+      data_ready <= 1'b1;
       hresp <= 1'b0;
     end else begin
       write_valid <= write_start;
       read_valid <= read_start & mapped;
-      hreadyout <= !error_start;
-      hresp <= error_start | !hreadyout;
+      data_ready <= !error_start;
+      hresp <= error_start | !data_ready;
     end
   end
+
+  // hresetn is asserted asynchronously and released after an hclk edge, so HREADYOUT rises with
+  // it. data_ready is 1 on the edge that releases it, so the release does not change HREADYOUT.
+  assign hreadyout = data_ready | !hresetn;
 
   always_ff @(posedge hclk) begin
     if (write_start | read_start) begin

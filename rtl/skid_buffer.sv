@@ -1,4 +1,4 @@
-// Two-entry input skid buffer whose ready comes straight from a flop.
+// Two-entry input skid buffer whose ready comes from a flop, held low by the reset.
 module skid_buffer #(
   parameter int WIDTH = 62
 ) (
@@ -15,11 +15,15 @@ module skid_buffer #(
 
   logic [1:0]       count;
   logic [1:0]       count_next;
+  logic             ready_reg;
   logic [WIDTH-1:0] tail_data;
   logic             push;
   logic             head_load;
   logic             tail_load;
 
+  // The reset is asserted asynchronously, so ready falls with it and no beat is taken on an edge
+  // at which the reset is active.
+  assign in_ready = ready_reg & !reset;
   assign push = in_valid & in_ready;
   assign out_valid = count != 2'd0;
 
@@ -38,10 +42,10 @@ module skid_buffer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 2'd0;
-      in_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= allow & (count_next != 2'd2);
+      ready_reg <= allow & (count_next != 2'd2);
     end
   end
 

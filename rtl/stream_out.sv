@@ -80,13 +80,14 @@ module stream_out #(
   logic [POINTER_BITS-1:0] store_write;
   logic [COUNT_BITS-1:0]   store_count;
   logic                    store_empty;
+  logic                    head_valid;
   logic                    head_open;
   logic                    take_store;
   logic                    take_beat;
   logic                    store_push;
 
   assign store_empty = store_count == '0;
-  assign head_open   = ~out_tvalid | out_tready;
+  assign head_open   = ~head_valid | out_tready;
   assign take_store  = head_open & ~store_empty;
   assign take_beat   = head_open & store_empty & beat_complete;
   assign store_push  = beat_complete & ~take_beat;
@@ -120,11 +121,15 @@ module stream_out #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_tvalid <= 1'b0;
+      head_valid <= 1'b0;
     end else if (head_open) begin
-      out_tvalid <= ~store_empty | beat_complete;
+      head_valid <= ~store_empty | beat_complete;
     end
   end
+
+  // The reset is asserted asynchronously, so out_tvalid falls with it and no beat is offered
+  // while the reset is active.
+  assign out_tvalid = head_valid & ~reset;
 
   // The marker bits drive out_tlast and out_tuser, so they are reset to keep those ports known
   // before the first beat.
@@ -164,6 +169,6 @@ module stream_out #(
     end
   end
 
-  assign datapath_busy = blend_busy | out_tvalid | ~store_empty | (packed_count != 3'd0);
+  assign datapath_busy = blend_busy | head_valid | ~store_empty | (packed_count != 3'd0);
 
 endmodule

@@ -2,7 +2,8 @@
 module toggle_receiver (
   input  logic clk,
   input  logic toggle,
-  input  logic suppress,
+  input  logic hold,          // the receiver's own reset and settle cycles
+  input  logic discard,       // the sender is seen in reset
   output logic event_pulse
 );
 
@@ -23,9 +24,17 @@ module toggle_receiver (
   always_ff @(posedge clk) begin
     toggle_delayed <= toggle_seen;
     toggle_late <= toggle_delayed;
-    reference <= toggle_late;
   end
 
-  assign event_pulse = (toggle_late != reference) & !suppress;
+  // While the sender is seen in reset, the reference follows the toggle with no event, since the
+  // sender's reset clears its toggle. Through the receiver's own reset and settle cycles the
+  // reference is kept, so that a toggle that arrives then raises its event once they are over.
+  always_ff @(posedge clk) begin
+    if (discard | !hold) begin
+      reference <= toggle_late;
+    end
+  end
+
+  assign event_pulse = (toggle_late != reference) & !hold & !discard;
 
 endmodule
