@@ -151,7 +151,7 @@ chain-view:
 
 # The chain table of the integration notes, from the committed view of each release in order
 # (RELEASE=VIEW).
-CHAIN_RELEASES ?= 1.0=views/rukbat_nr_scan_chains.txt 1.1=views/copy_race/rukbat_nr_scan_chains.txt
+CHAIN_RELEASES ?= 1.1=views/rukbat_nr_scan_chains.txt
 
 chain-table:
 	scripts/chain_table --doc doc/integration.rst $(CHAIN_RELEASES)
@@ -173,11 +173,18 @@ abstract-check-bad:
 		--outline $(DIE_OUTLINE) --out build/abstract_bad
 
 # SIGN-OFF
-# The whole sign-off run and the own checks, from the final database and views. The own checks
-# run whatever the sign-off verdict, and the target fails if either does.
+# The whole sign-off run from the final database and views, with the own checks, the five worst
+# paths and the abstract check beside it, then the release folder. The target fails if any of them
+# does.
+SIGNOFF_ARGS ?=
+
 signoff: views
-	signoff run signoff/rukbat_nr.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/rukbat_nr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & signoff=$$!; \
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	$(MAKE) --no-print-directory worst-paths || own=1; \
+	$(MAKE) --no-print-directory abstract-check || own=1; \
+	wait $$signoff; status=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF " build/signoff.log; \
 	$(MAKE) --no-print-directory release; release=$$?; \
 	echo "signoff: sign-off exit $$status, own checks exit $$own, release folder exit $$release"; \
 	test $$status -eq 0 -a $$own -eq 0 -a $$release -eq 0
@@ -313,17 +320,6 @@ idle-power: $(FINAL_ODB)
 
 own-checks: xcheck sync-skew scan-shift cell-shares idle-power clock-report
 
-# The same checks on the final database of the variant copy_race, each output named with the
-# suffix _copy_race. make eco-rtl-check on the patched RTL takes the place of xcheck and sync-skew,
-# the scan shift reads the variant's chain view, and the clock report lists the hclk net of
-# request_armed, which the ECO's three flops joined.
-COPY_RACE_LEAF := u_ahb_regs/request_armed$$_SDFF_PN0_
-
-.PHONY: own-checks-copy-race
-own-checks-copy-race:
-	$(MAKE) --no-print-directory eco-rtl-check scan-shift-copy-race cell-shares idle-power clock-report \
-		FINAL_RESULTS=$(COPY_RACE_RESULTS) CHECK_SUFFIX=_copy_race CLOCK_LEAF='$(COPY_RACE_LEAF)'
-
 # LAYOUT PICTURES
 # Cells by unit and cell density of the final database. The cell boxes are read in openroad and
 # drawn by KLayout's Python module, which the tool's own Python does not have.
@@ -337,150 +333,3 @@ runs/placement.png: $(LAYOUT_CELLS)
 
 runs/density.png: $(LAYOUT_CELLS)
 	python3 scripts/layout_pictures.py --cells $(LAYOUT_CELLS) --density $@
-
-# ECO RTL
-# The RTL is frozen, so its fixes stand as patches in eco/ that are applied to a copy in the build
-# folder. Every bench run, the COMMIT sweep from the stripe offer and the runs of the patch's review
-# cases, the late-capturing synchronisers and the four-state check then run on that copy.
-# ECO_PATCHES= runs the same on the frozen RTL.
-ECO_RTL := $(CURDIR)/build/eco_rtl
-ECO_PATCHES ?= eco/copy_race.patch
-ECO_RACE_RUN := +test=recovery +copy_race_first=0
-
-# Review cases, one run each, with commas for spaces
-comma := ,
-ECO_RACE_ARGS := $(subst $() ,$(comma),$(ECO_RACE_RUN))
-ECO_REVIEW_RUNS := +test=reset_min,+core_race=1 \
-	$(foreach cycles,3 4 8,$(ECO_RACE_ARGS),+copy_race_reset=$(cycles)) \
-	$(foreach gap,1 2 3 4 5 6,$(ECO_RACE_ARGS),+copy_race_second=$(gap)) \
-	$(foreach cycle,2 3 4 5 6,$(ECO_RACE_ARGS),+copy_race_commit=$(cycle)) \
-	$(foreach writes,6 12,$(ECO_RACE_ARGS),+copy_race_burst=$(writes))
-ECO_RUN_FLAGS := --run "$(ECO_RACE_RUN)" $(foreach run,$(ECO_REVIEW_RUNS),--run "$(subst $(comma), ,$(run))")
-
-.PHONY: eco-rtl eco-rtl-check eco-rtl-synth
-eco-rtl:
-	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
-	cp -r rtl design.json $(ECO_RTL)/
-	ln -s $(CURDIR)/tb $(CURDIR)/tests $(CURDIR)/scripts $(CURDIR)/signoff $(ECO_RTL)/
-	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_RTL) < $$patch || exit 1; done
-
-eco-rtl-check: eco-rtl
-	cd $(ECO_RTL) && $(CURDIR)/scripts/bench_runs --out bench --threads 3 $(ECO_RUN_FLAGS); bench=$$?; \
-	$(CURDIR)/scripts/sync_skew --out sync_skew --threads 3 $(ECO_RUN_FLAGS); skew=$$?; \
-	$(CURDIR)/scripts/xcheck --out xcheck; xcheck=$$?; \
-	echo "eco-rtl-check: bench runs exit $$bench, sync skew exit $$skew, xcheck exit $$xcheck"; \
-	test $$bench -eq 0 -a $$skew -eq 0 -a $$xcheck -eq 0
-
-# The register slave alone, from the frozen and the patched RTL, through the flow's synthesis
-# script. The flops that the patch adds or removes are listed by name. LANES is set as the top
-# sets it, because the ID register shows it and the netlists are compared with the layout's.
-ECO_SYNTH := $(CURDIR)/build/eco_synth
-ECO_SYNTH_FILES := ahb_regs.sv sync_2ff.sv toggle_receiver.sv
-ECO_SYNTH_PARAMS := LANES $(shell sed -nE 's/^\s*parameter int LANES = ([0-9]+).*/\1/p' rtl/rukbat_nr.sv)
-
-eco-rtl-synth: eco-rtl
-	VERILOG_TOP_PARAMS="$(ECO_SYNTH_PARAMS)" DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/frozen ahb_regs \
-		$(addprefix $(CURDIR)/rtl/,$(ECO_SYNTH_FILES))
-	VERILOG_TOP_PARAMS="$(ECO_SYNTH_PARAMS)" DONT_USE_CELLS="$(DONT_USE)" scripts/synth_module $(ECO_SYNTH)/patched ahb_regs \
-		$(addprefix $(ECO_RTL)/rtl/,$(ECO_SYNTH_FILES))
-	@echo "flops added:"; comm -13 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
-	@echo "flops removed:"; comm -23 $(ECO_SYNTH)/frozen/flops.txt $(ECO_SYNTH)/patched/flops.txt
-	@grep -H "Chip area for top module" $(ECO_SYNTH)/*/reports/asap7/ahb_regs/base/synth_stat.txt
-
-# COPY RACE ECO
-# The copy race patch as a functional ECO on the routed database of the variant "eco", after its
-# slew step. The stage writes the variant "copy_race" with its own chain file and netlist, and
-# final, views and the scan shift then run on that variant. make eco and make final are not
-# changed by it.
-COPY_RACE_RESULTS := $(FLOW_WORK)/results/asap7/rukbat_nr/copy_race
-COPY_RACE_VIEWS := $(CURDIR)/build/views_copy_race
-COPY_RACE_CHECK := $(CURDIR)/build/eco_copy_race/check
-COPY_RACE_ENV = ECO_IN=$(FINAL_RESULTS)/5_route.odb ECO_START_LOG=$(FINAL_RESULTS)/eco_slew.log ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_THREADS=$(NUM_CORES) \
-	FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
-
-.PHONY: eco-copy-race final-copy-race views-copy-race scan-shift-copy-race eco-copy-race-synth eco-copy-race-check
-eco-copy-race: final
-	rm -rf $(COPY_RACE_RESULTS) && mkdir -p $(COPY_RACE_RESULTS)
-	$(COPY_RACE_ENV) ECO_DIR=$(COPY_RACE_RESULTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	ECO_LOG=$(COPY_RACE_RESULTS)/eco_copy_race.log stdbuf -oL -eL openroad -exit -no_init flow/eco_copy_race.tcl 2>&1 \
-	| tee $(COPY_RACE_RESULTS)/eco_copy_race.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(FINAL_RESULTS)/5_route.sdc $(COPY_RACE_RESULTS)/5_route.sdc
-
-final-copy-race: eco-copy-race
-	$(ORFS) FLOW_VARIANT=copy_race do-finish do-gds
-
-# The views and the scan shift are those of the base design, pointed at the variant's results and
-# its chain file.
-views-copy-race: final-copy-race
-	$(MAKE) --no-print-directory -o final views FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS) \
-		CHAINS=$(COPY_RACE_RESULTS)/scan_chains.txt
-
-scan-shift-copy-race:
-	$(MAKE) --no-print-directory scan-shift FINAL_RESULTS=$(COPY_RACE_RESULTS) VIEWS=$(COPY_RACE_VIEWS)
-
-# The patched RTL synthesised whole is the ECO sign-off's reference for equivalence. Its design
-# file names the patched copy from the project's root.
-COPY_RACE_SYNTH := $(CURDIR)/build/eco_flow
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-eco-copy-race-synth: eco-rtl
-	scripts/design_patched $(ECO_RTL)/design_patched.json
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(COPY_RACE_SYNTH) \
-		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(ECO_RTL)/,$(DESIGN_FILES))" synth
-
-# The stage on a copy up to global routing, with no detailed routing. The changed nets are timed
-# from their global routes at SS and FF in both modes, the ECO'd register slave is proved against
-# the patched one synthesised alone, and the chains are shifted with the new chain file.
-eco-copy-race-check: eco-rtl-synth
-	rm -rf $(COPY_RACE_CHECK) && mkdir -p $(COPY_RACE_CHECK)
-	$(COPY_RACE_ENV) ECO_DIR=$(COPY_RACE_CHECK) ECO_LAST_STEP=global_route ECO_START_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	openroad -exit -no_init flow/eco_copy_race.tcl > $(COPY_RACE_CHECK)/eco_copy_race.log 2>&1 \
-	|| { tail -5 $(COPY_RACE_CHECK)/eco_copy_race.log; exit 1; }
-	grep "^eco_copy_race:" $(COPY_RACE_CHECK)/eco_copy_race.log
-	status=0; for session in slow-func fast-func slow-shift fast-shift; do \
-	  ECO_CORNER=$${session%-*} ECO_MODE=$${session#*-} ECO_DIR=$(COPY_RACE_CHECK) ECO_CONSTRAINTS=$(CURDIR)/constraints \
-	  ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init -threads 4 flow/eco_copy_race_timing.tcl > $(COPY_RACE_CHECK)/timing_$$session.log 2>&1 \
-	  || status=1; \
-	  grep -h "^eco_copy_race_timing:\|^ECO TIMING" $(COPY_RACE_CHECK)/timing_$$session.log || status=1; \
-	done; \
-	scripts/eco_equiv --gold $(ECO_SYNTH)/patched/results/asap7/ahb_regs/base/1_2_yosys.v --gold-top ahb_regs \
-	  --gate $(COPY_RACE_CHECK)/copy_race.v --instance u_ahb_regs --hold scan_en=0 --out $(COPY_RACE_CHECK)/equiv \
-	  || status=1; \
-	scripts/chain_view --chains $(COPY_RACE_CHECK)/scan_chains.txt --out $(COPY_RACE_CHECK)/rukbat_nr_scan_chains.txt \
-	  && scripts/scan_shift --netlist $(COPY_RACE_CHECK)/copy_race.v --chains $(COPY_RACE_CHECK)/rukbat_nr_scan_chains.txt \
-	  --out $(COPY_RACE_CHECK)/scan_shift --threads 4 || status=1; \
-	echo "eco-copy-race-check: exit $$status"; exit $$status
-
-# RELEASE 1.1
-# Release 1.0's routed database from the base flow, the copy race ECO with its final stage and
-# views, the ECO's sign-off, the own checks of the variant and the release folder, in one command.
-# Release 1.0's own sign-off is not on the way. The patched synthesis, which sign-off's
-# equivalence needs, runs beside the base flow's synthesis. The own checks run beside sign-off,
-# with the patched RTL's bench in a folder of its own, since sign-off reads build/eco_rtl, and
-# are followed by the five worst setup paths at SS and hold paths at FF and the abstract check of
-# the new views.
-COPY_RACE_SIGNOFF := build/signoff/rukbat_nr-copy_race
-COPY_RACE_RELEASE := $(CURDIR)/build/release_copy_race
-SIGNOFF_ARGS ?=
-
-.PHONY: release-copy-race signoff-copy-race
-release-copy-race:
-	$(MAKE) --no-print-directory eco-copy-race-synth > build/eco_copy_race_synth.log 2>&1 & synth=$$!; \
-	$(MAKE) --no-print-directory views-copy-race; views=$$?; \
-	wait $$synth; synth=$$?; \
-	echo "release-copy-race: patched synthesis exit $$synth, flow and views exit $$views"; \
-	test $$synth -eq 0 -a $$views -eq 0 || { tail -20 build/eco_copy_race_synth.log; exit 1; }
-	$(MAKE) --no-print-directory signoff-copy-race
-
-signoff-copy-race:
-	signoff run signoff/rukbat_nr_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff_copy_race.log 2>&1 & signoff=$$!; \
-	$(MAKE) --no-print-directory -k own-checks-copy-race ECO_RTL=$(CURDIR)/build/eco_rtl_check; own=$$?; \
-	$(MAKE) --no-print-directory worst-paths FINAL_RESULTS=$(COPY_RACE_RESULTS) || own=1; \
-	$(MAKE) --no-print-directory abstract-check ABSTRACT_VIEWS=$(COPY_RACE_VIEWS) || own=1; \
-	wait $$signoff; status=$$?; \
-	grep -E "^(PASS|FAIL|N/A|ERROR) |^SIGNOFF " build/signoff_copy_race.log; \
-	$(MAKE) --no-print-directory release RELEASE=$(COPY_RACE_RELEASE) VIEWS=$(COPY_RACE_VIEWS) \
-		SIGNOFF_PARASITICS=$(COPY_RACE_SIGNOFF)/parasitics RELEASE_CLOCK_REPORT=doc/clock_report_copy_race.rst; release=$$?; \
-	echo "signoff-copy-race: sign-off exit $$status, own checks exit $$own, release folder exit $$release"; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$release -eq 0
