@@ -162,7 +162,10 @@ port skew in run 06b).
 
 In shift the tester holds the functional ports still, and they keep a budget only so that every
 endpoint stays timed. The block drives ``amb_tready``, ``flash_tready``, every output-stream
-signal and ``irq`` from flops.
+signal and ``irq`` from flops. ``amb_tready``, ``flash_tready`` and ``out_tvalid`` are also gated
+by the core reset, and ``hreadyout`` is the data-phase flop ORed with the inverted ``hresetn``.
+The path from ``hresetn`` to ``hreadyout`` is a false path of the function constraints, because
+the fall of ``hresetn`` is asynchronous and the edge that releases it finds the flop at 1.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it, clock pins included, and every
 output with a 5 fF load. The parent's driver at an input must be at least that strong, and the
@@ -252,8 +255,8 @@ Resets
      - through a two-flop synchroniser on ``core_clk``
      - 10 ns
    * - ``hresetn``
-     - synchronously to ``hclk``, active low
-     - synchronously to ``hclk``, as AMBA defines it
+     - asynchronously, active low
+     - synchronously after a rising edge of ``hclk``, as AMBA AHB-Lite defines it
      - 2 ``hclk`` cycles (5 ns)
 
 The two resets need no order. Either can be asserted alone, in mid-traffic, or together with
@@ -261,11 +264,23 @@ the other, and the specification (section Resets) states what each does alone. T
 lengths assume that both clocks run during the reset, because each domain must sample the
 other's reset state.
 
-- After ``core_rst_n`` rises, both ``tready`` and ``out_tvalid`` stay low until two cycles after
-  the synchronised reset ends. The registers and tables on ``hclk`` keep their values, the input
-  stays disarmed until the driver re-arms it (specification, Framing errors), and the next
-  stripe waits for CTRL.COMMIT.
-- After ``hresetn`` rises, the slave serves a transfer in the first ``hclk`` cycle.
+- ``amb_tready``, ``flash_tready`` and ``out_tvalid`` are low as soon as ``core_rst_n`` is low,
+  so no beat is transferred on an edge at which ``core_rst_n`` is low. After ``core_rst_n``
+  rises they stay low until two cycles after the synchronised reset ends. The registers and
+  tables on ``hclk`` keep their values, the input stays disarmed until the driver re-arms it
+  (specification, Framing errors), and the next stripe waits for CTRL.COMMIT.
+- ``hreadyout`` is high while ``hresetn`` is low. After ``hresetn`` rises, the slave serves a
+  transfer in the first ``hclk`` cycle. The fabric end opens no table copy in the first six
+  ``hclk`` cycles, so the first copy after a fabric reset can start up to six ``hclk`` cycles
+  later. A COMMIT written in that time is kept.
+- An event that the core raises while ``hresetn`` is low sets its IRQ_STATUS bit once the reset
+  and its two settle cycles are over. IRQ_ENABLE is back at 0 then, so ``irq`` stays low until
+  the driver enables the bit.
+
+These rules are those of the RTL. Releases 1.0 and 1.1 are built from RTL that drives
+``amb_tready``, ``flash_tready``, ``out_tvalid`` and ``hreadyout`` straight from flops, so in
+them these ports change only on a clock edge, and an event that the core raises while
+``hresetn`` is low is lost. Release 1.0 also lacks the copy hold-off.
 
 At power-on we assert both resets with both clocks running, release them in either order, write
 the tables, set CTRL.COMMIT and CTRL.ENABLE, and then start both streams at a stripe start.

@@ -46,7 +46,7 @@ Ports
      - 1
      - core_clk
      - west
-     - ambient stream ready, from a flop
+     - ambient stream ready, from a flop gated by the core reset
    * - flash_tvalid, flash_tlast, flash_tuser
      - in
      - 1
@@ -64,13 +64,13 @@ Ports
      - 1
      - core_clk
      - west
-     - flash stream ready, from a flop
+     - flash stream ready, from a flop gated by the core reset
    * - out_tvalid, out_tlast, out_tuser
      - out
      - 1
      - core_clk
      - east
-     - output stream control, from flops
+     - output stream control, from flops, ``out_tvalid`` gated by the core reset
    * - out_tdata
      - out
      - 64
@@ -94,7 +94,7 @@ Ports
      - 1
      - hclk
      - north
-     - fabric reset, active low, synchronous
+     - fabric reset, active low, asserted asynchronously, released synchronously
    * - hsel, hwrite, hready
      - in
      - 1
@@ -161,13 +161,19 @@ Streams
 
 The streams follow AXI4-Stream. A beat is transferred on a rising edge of ``core_clk`` with
 ``tvalid`` and ``tready`` both high. The block drives ``amb_tready``, ``flash_tready`` and every
-output-stream signal from flops. ``out_tvalid`` stays high and ``out_tdata`` stays stable until
+output-stream signal from flops, and gates ``amb_tready``, ``flash_tready`` and ``out_tvalid``
+with the core reset. ``out_tvalid`` stays high and ``out_tdata`` stays stable until
 the beat is taken. The inputs may be up to two beats apart at the ports; each input has its
 own two-entry skid buffer, so ``amb_tready`` and ``flash_tready`` are independent.
 
-A core reset of at least its minimum length acts on the stream ports from the first rising
-edge of ``core_clk`` after ``core_rst_n`` falls, in test mode as well. What that first edge does
-to the output depends on whether the output was busy in the cycle before the one in which
+The core reset is asserted asynchronously as soon as ``core_rst_n`` falls, and in test mode it
+follows ``core_rst_n`` directly. ``amb_tready``, ``flash_tready`` and ``out_tvalid`` are therefore
+low as soon as ``core_rst_n`` is low. No input beat is taken on an edge at which ``core_rst_n``
+is low, and no output beat is transferred then.
+
+On the other output-stream ports a core reset of at least its minimum length acts from the first
+rising edge of ``core_clk`` after ``core_rst_n`` falls, in test mode as well. What that first
+edge does to them depends on whether the output was busy in the cycle before the one in which
 ``core_rst_n`` falls, that is, whether a beat was offered or a pixel was on its way to the
 output. The output is never busy from the cycle after the one that takes the last beat of a
 stripe up to the next cycle that takes an input beat. The output's root clock gate is enabled
@@ -180,7 +186,7 @@ from a flop, so it is still closed on the first edge of a reset that finds the o
      - first edge
      - second edge to the end of the reset
    * - ``amb_tready``, ``flash_tready``, ``out_tvalid``
-     - low
+     - low from the fall of ``core_rst_n``, so no beat is transferred
      - low
    * - ``out_tlast``, ``out_tuser``
      - low if the output was busy, otherwise unchanged
@@ -304,6 +310,9 @@ BUSY get a zero-wait OKAY response.
 - Unmapped addresses read 0 and ignore writes with an OKAY response. Writes to ID and
   STATUS are ignored with an OKAY response.
 
+While ``hresetn`` is low, ``hreadyout`` is high and no transfer is taken. The slave serves a
+transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+
 ``irq`` is registered. It rises one ``hclk`` cycle after an enabled IRQ_STATUS bit is set or
 enabled.
 
@@ -334,9 +343,14 @@ Where requests meet
      - The stripe runs to its end; the next one waits for ENABLE.
    * - ``hresetn`` alone during a stripe
      - The stripe runs to its end with its working copy and sets STRIPE_DONE, with ENABLE
-       back at 0.
+       back at 0. If the stripe ends while ``hresetn`` is low, STRIPE_DONE is set once the
+       reset and its two settle cycles are over. IRQ_ENABLE is back at 0 as well, so ``irq``
+       stays low until the driver enables the bit.
    * - Core reset while COMMIT is 0 and copied registers are being written
      - Writes are taken. The next stripe waits until COMMIT is set, and copies the set as it
        stands then.
    * - ``hresetn`` during a copy
-     - The copy is abandoned, and the stripe start waits for the next COMMIT.
+     - The copy is abandoned, and the stripe start waits for the next COMMIT. No copy opens in
+       the first six ``hclk`` cycles after ``hresetn`` rises, so the first copy after a fabric
+       reset can start up to six ``hclk`` cycles later. A COMMIT written in those cycles is kept
+       and taken by the copy that follows.

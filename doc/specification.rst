@@ -223,8 +223,9 @@ IRQ_STATUS.STRIPE_DONE is set.
 
 ENABLE only permits a stripe to start. A stripe in progress always runs to its end with its
 working copy, whether ENABLE is cleared during it or ``hresetn`` alone is asserted, and it sets
-STRIPE_DONE when it ends. A driver that stops the streams must therefore wait for STRIPE_DONE
-of the stripe in progress first.
+STRIPE_DONE when it ends. If it ends while ``hresetn`` is low, STRIPE_DONE is set once the reset
+and its two settle cycles are over (see Resets). A driver that stops the streams must therefore
+wait for STRIPE_DONE of the stripe in progress first.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -295,10 +296,10 @@ root clock gate.
 Stream input
 ~~~~~~~~~~~~
 
-Each input passes through a two-entry skid buffer whose ``tready`` comes from a flop. The
-join behind the buffers moves a beat pair only when both buffers hold a beat, so one input
-may lead the other by up to two beats at the ports. Every port path starts or ends at a flop
-next to the port.
+Each input passes through a two-entry skid buffer whose ``tready`` comes from a flop and is
+held low by the core reset. The join behind the buffers moves a beat pair only when both
+buffers hold a beat, so one input may lead the other by up to two beats at the ports. Every
+data path at a stream port starts or ends at a flop next to the port.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -454,9 +455,9 @@ the fabric in reset.
 After a fabric reset the fabric end opens no copy for six ``hclk`` cycles, so the first copy
 after ``hresetn`` rises can open up to six ``hclk`` cycles later than the request alone would
 allow. A request that met the reset while it was crossing has then left the four fabric flops
-before a new COMMIT can open a copy for it. This hold-off is part of the copy race patch and
-not of the frozen RTL of release 1.0, which can lose a COMMIT written in the first cycle after a
-two-cycle ``hresetn`` that met a copy request (design review, DR-29).
+before a new COMMIT can open a copy for it. A COMMIT written in those cycles is kept and taken
+by the copy that follows. Release 1.0 lacks this hold-off and can lose a COMMIT written in the
+first cycle after a two-cycle ``hresetn`` that met a copy request (design review, DR-29).
 
 A copy of ``STRIPE_LINES = 0`` is refused: the working ``STRIPE_LINES`` keeps its previous
 value and the other registers are copied. While COMMIT reads 1 or a copy is open, writes to
@@ -594,9 +595,13 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a two-flop reset synchroniser
 on ``core_clk``. All other core flops take the synchronised reset synchronously, because
 ASAP7's scan flops have no asynchronous reset. The synchronised reset forces every root gate
-open, so every flop sees an edge in reset. ``hresetn`` is synchronous to ``hclk`` as AMBA
-defines it, and the AHB slave takes it directly, so it serves a transfer in the first cycle
-after reset. In test mode the reset synchroniser passes ``core_rst_n`` straight through.
+open, so every flop sees an edge in reset. In test mode the reset synchroniser passes
+``core_rst_n`` straight through.
+
+``hresetn`` may be asserted asynchronously and is released synchronously after a rising edge of
+``hclk``, as AMBA AHB-Lite defines it. HREADYOUT is forced high while ``hresetn`` is low. The
+rest of the AHB slave takes ``hresetn`` synchronously and directly, so it serves a transfer in
+the first cycle after reset.
 
 .. list-table::
    :header-rows: 1
@@ -615,23 +620,27 @@ after reset. In test mode the reset synchroniser passes ``core_rst_n`` straight 
 
 A reset of one domain alone returns that domain to idle and leaves the other running:
 
-- A core reset empties the pipeline, drops any stripe in progress, makes both ``tready`` and
-  ``out_tvalid`` low from the first ``core_clk`` edge after ``core_rst_n`` falls until two
-  cycles after it ends, returns the working copy to its reset values and leaves the stream
-  input disarmed. Because ``tready`` comes from a flop, a beat offered in the cycle in which
-  ``core_rst_n`` falls is taken on that first edge and dropped with the stripe. The next stripe waits for COMMIT. The
-  registers and tables on ``hclk`` keep their values. STATUS.CORE_RESET reads 1 while the
+- A core reset empties the pipeline, drops any stripe in progress, returns the working copy
+  to its reset values and leaves the stream input disarmed. The next stripe waits for COMMIT.
+  The registers and tables on ``hclk`` keep their values. STATUS.CORE_RESET reads 1 while the
   fabric side sees the core in reset.
+- ``amb_tready``, ``flash_tready`` and ``out_tvalid`` are gated by the core reset, which is
+  asserted asynchronously as soon as ``core_rst_n`` falls (in test mode it follows
+  ``core_rst_n`` directly). They are low as soon as ``core_rst_n`` is low and stay low until
+  two cycles after the synchronised reset ends. No input beat is taken on an edge at which
+  ``core_rst_n`` is low, and no output beat is transferred then.
 - A fabric reset returns every register and table to its reset value, drops COMMIT and any
   open copy, and leaves the core's working copy and any stripe in progress untouched. If the
   core was waiting for a copy, the copy is abandoned and the stripe start waits for the next
-  COMMIT. With the copy race patch no copy opens in the first six ``hclk`` cycles after the
-  reset (see Registers and table copy). Release 1.0 has no such hold-off.
+  COMMIT. No copy opens in the first six ``hclk`` cycles after the reset (see Registers and
+  table copy).
 - Each handshake end goes idle while either domain's reset is seen, and the core makes a new
   request at the next COMMIT, so neither side waits forever.
-- Every toggle receiver loads its reference from its synchronised input, with no event,
-  during its own reset, for two cycles after it and while it sees the other domain in reset,
-  so a reset raises no false interrupt.
+- Each toggle receiver keeps its reference through ``hresetn`` and the two settle cycles after
+  it. It loads the reference from its synchronised input, with no event, only while it sees the
+  core in reset, so a core reset raises no false interrupt. An event (STRIPE_DONE, FRAME_ERROR)
+  that the core raises while ``hresetn`` is low therefore sets its IRQ_STATUS bit once the reset
+  and its two settle cycles are over, and ``irq`` follows if the bit is enabled.
 
 Test
 ----
