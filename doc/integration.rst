@@ -253,11 +253,11 @@ Resets
    * - ``core_rst_n``
      - asynchronously, active low
      - through a two-flop synchroniser on ``core_clk``
-     - 10 ns
+     - at least 10 ns and at least 4 ``hclk`` cycles
    * - ``hresetn``
      - asynchronously, active low
      - synchronously after a rising edge of ``hclk``, as AMBA AHB-Lite defines it
-     - 2 ``hclk`` cycles (5 ns)
+     - at least 2 ``hclk`` cycles and at least 5 ``core_clk`` cycles
 
 The two resets need no order. Either can be asserted alone, in mid-traffic, or together with
 the other, and the specification (section Resets) states what each does alone. The minimum

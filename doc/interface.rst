@@ -291,8 +291,11 @@ through.
 The core's working copy resets to the same values as the registers. STATUS.CORE_RESET is 1
 while the fabric side sees the core in reset. STATUS.STRIPE_ACTIVE, FRAME_ERROR and DISARMED
 are core levels seen through synchronisers, so they lag the core by up to three ``hclk``
-cycles. DISARMED reads 1 from a framing error or a core reset until the input is re-armed. The
-driver sequence that re-arms it is given in the specification (Framing errors).
+cycles. STRIPE_ACTIVE is 1 from the cycle in which the core starts a stripe, after its table
+copy where one is taken, until the stripe's last output beat is accepted, and a framing error in
+the stripe clears it at once. A core reset clears STATUS.FRAME_ERROR, and DISARMED reads 1 from
+a framing error or a core reset until the input is re-armed. The driver sequence that re-arms it
+is given in the specification (Framing errors).
 
 AHB-Lite transfers
 ------------------
@@ -304,7 +307,8 @@ BUSY get a zero-wait OKAY response.
   A read returns the register in the data phase. A write takes ``hwdata`` in the data phase
   and the register changes at the end of it.
 - Any other size, or a 32-bit transfer with ``haddr[1:0]`` not zero, gets a two-cycle ERROR
-  response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing.
+  response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing. Size
+  and alignment are checked first, at every address.
 - A write to a copied register while STATUS.COPY_PENDING reads 1 gets the same ERROR
   response and changes nothing.
 - Unmapped addresses read 0 and ignore writes with an OKAY response. Writes to ID and
@@ -330,10 +334,9 @@ Where requests meet
      - Order free. If the core sees COMMIT before it takes the stripe's first beat pair,
        that stripe uses the new set; otherwise the next stripe does. Either way COMMIT
        clears only when a copy has been taken.
-   * - Write to a copied register in the cycle that a copy opens
-     - A write whose data phase ends before the fabric side sees the core's copy request is
-       taken and is part of the copy. A later one gets ERROR. The fabric side raises
-       ``copy_ack`` two ``hclk`` cycles after it stops taking such writes.
+   * - Write to a copied register whose address phase is in the COMMIT write's data phase or
+       later, until the copy clears COMMIT
+     - ERROR, and the copy takes the set as it stood at the COMMIT write.
    * - Write of 1 to COMMIT while COMMIT is 1
      - No effect; one copy is taken.
    * - The two inputs up to two beats apart
@@ -341,6 +344,8 @@ Where requests meet
        result is the same as with the inputs aligned.
    * - ENABLE cleared during a stripe
      - The stripe runs to its end; the next one waits for ENABLE.
+   * - Core reset within four ``hclk`` cycles after a stripe's last output beat is accepted
+     - That stripe's STRIPE_DONE may be lost.
    * - ``hresetn`` alone during a stripe
      - The stripe runs to its end with its working copy and sets STRIPE_DONE, with ENABLE
        back at 0. If the stripe ends while ``hresetn`` is low, STRIPE_DONE is set once the

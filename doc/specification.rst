@@ -55,7 +55,9 @@ so a beat takes ``6P`` cycles and a line ``768P``. The design supports ``LANES``
 
 With both inputs always valid and the output always ready, a full line in mid-stripe must
 take at most 2% more than ``768P`` cycles. The output lags the input by at most 12 lines,
-set by the line-buffer capacity.
+set by the line-buffer capacity. At the ports the inputs lead the output by at most 12 lines
+and five beats: beat pair ``n`` of a stripe (counted from 0) is taken only when at least
+``n - 1,541`` of its output beats have been accepted.
 
 Function
 --------
@@ -217,9 +219,10 @@ all of the following hold:
 - the working copy of the tables is up to date (see Table copy).
 
 The stripe then takes ``H`` lines of input. After the last input beat the last ``min(12, H)``
-output lines are produced with the clamped bottom rows (the flush), and the input takes no
-beat until the flush has ended. When the last output beat of the stripe has been accepted,
-IRQ_STATUS.STRIPE_DONE is set.
+output lines are produced with the clamped bottom rows (the flush). The join takes no pair of
+the next stripe until the flush has ended, and each skid buffer can take two of its beats
+before then. When the last output beat of the stripe has been accepted, IRQ_STATUS.STRIPE_DONE
+is set.
 
 ENABLE only permits a stripe to start. A stripe in progress always runs to its end with its
 working copy, whether ENABLE is cleared during it or ``hresetn`` alone is asserted, and it sets
@@ -236,6 +239,10 @@ is a framing error when:
 - the two inputs disagree in ``tlast`` or in ``tuser``;
 - ``tuser`` is 1 anywhere but at the start of a stripe, or 0 where a stripe must start;
 - ``tlast`` is 1 on a beat other than 127, or 0 on beat 127.
+
+A pair that must start a stripe is checked as soon as both skid buffers hold it and no stripe is
+open or flushing, also while ENABLE, COMMIT or the output hold the start back, and a bad one
+disarms the input at once.
 
 The failing pair is not written. STATUS.FRAME_ERROR and IRQ_STATUS.FRAME_ERROR are set. The
 output ends at the next output line boundary: a line that has started is completed, and no
@@ -470,6 +477,10 @@ Stripe done and framing error travel from the core to ``hclk`` as toggles throug
 synchronisers. ``CTRL.ENABLE``, COMMIT and the status levels travel as levels through
 two-flop synchronisers.
 
+An event sets its IRQ_STATUS bit on the fifth or sixth ``hclk`` edge after the core's toggle
+changes, which is one ``core_clk`` cycle after the last output beat is accepted or the failing
+pair is found, and ``irq`` follows one ``hclk`` cycle later.
+
 A reset of one domain changes its reset state and clears its toggles, request or acknowledge
 on the same edge, and the two signals cross on separate synchronisers. Every received toggle,
 request and acknowledge therefore passes two flops more than the other domain's reset state,
@@ -610,13 +621,14 @@ the first cycle after reset.
      - minimum low time
      - derivation
    * - ``core_rst_n``
-     - 10 ns
-     - 4 ``hclk`` cycles, so the fabric side samples the core reset state at least once;
-       covers the synchroniser (2 cycles), the gate enable flop and the ICG latch
-       (2 cycles) at 889 ps with room
+     - at least 10 ns and at least 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles let the fabric side sample the core reset state at least once. 10 ns
+       covers the synchroniser (2 cycles), the gate enable flop and the ICG latch (2 cycles)
+       at 889 ps with room.
    * - ``hresetn``
-     - 2 ``hclk`` cycles (5 ns)
-     - at least 5 ``core_clk`` cycles, so the core samples the fabric reset state
+     - at least 2 ``hclk`` cycles and at least 5 ``core_clk`` cycles
+     - 5 ``core_clk`` cycles let the core sample the fabric reset state. At the function
+       clocks 2 ``hclk`` cycles (5 ns) are the longer.
 
 A reset of one domain alone returns that domain to idle and leaves the other running:
 
