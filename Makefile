@@ -320,6 +320,25 @@ idle-power: $(FINAL_ODB)
 
 own-checks: xcheck sync-skew scan-shift cell-shares idle-power clock-report
 
+# REVIEW CASES
+# Bench runs of the copy handshake's review cases (design review, RC-2 and RC-3) beside every
+# configured run, on the RTL and again with late-capturing synchronisers. They are not part of
+# make ci.
+comma := ,
+REVIEW_RUNS := +test=reset_min,+core_race=1 \
+	$(foreach cycles,3 4 8,+test=recovery,+copy_race_reset=$(cycles)) \
+	$(foreach gap,1 2 3 4 5 6,+test=recovery,+copy_race_second=$(gap)) \
+	$(foreach cycle,2 3 4 5 6,+test=recovery,+copy_race_commit=$(cycle)) \
+	$(foreach writes,6 12,+test=recovery,+copy_race_burst=$(writes))
+REVIEW_FLAGS := $(foreach run,$(REVIEW_RUNS),--run "$(subst $(comma), ,$(run))")
+
+.PHONY: review-runs
+review-runs:
+	scripts/bench_runs --out build/review_runs/bench --threads 3 $(REVIEW_FLAGS); bench=$$?; \
+	scripts/sync_skew --out build/review_runs/sync_skew --threads 3 $(REVIEW_FLAGS); skew=$$?; \
+	echo "review-runs: bench runs exit $$bench, sync skew exit $$skew"; \
+	test $$bench -eq 0 -a $$skew -eq 0
+
 # LAYOUT PICTURES
 # Cells by unit and cell density of the final database. The cell boxes are read in openroad and
 # drawn by KLayout's Python module, which the tool's own Python does not have.
