@@ -827,6 +827,60 @@ module rukbat_nr_tb;
     end
   endtask
 
+  // HREADYOUT IN FABRIC RESET
+  // hreadyout must be 1 while hresetn is low, from its release to the next hclk edge, and in the
+  // cycle after that edge. That last cycle is excused when the edge took an address phase, because
+  // the first transfer after a reset may get an ERROR. hreadyout changes only on an hclk edge or
+  // with hresetn, so a sample 0.1 ns after each such change covers the whole window.
+  bit fabric_reset_acted = 0;
+  int fabric_release_edges = 2;                // hclk edges since hresetn was last seen low, up to 2
+  bit fabric_first_transfer = 0;
+  bit fabric_ready_reported = 0;               // one report for each reset
+
+  function automatic void check_fabric_ready();
+    string when;
+    if (!fabric_reset_acted || fabric_ready_reported || hreadyout) begin
+      return;
+    end
+    if (!hresetn) begin
+      when = "with hresetn low";
+    end else if (fabric_release_edges == 0) begin
+      when = "after hresetn rose, before the next hclk edge";
+    end else if (fabric_release_edges == 1 && !fabric_first_transfer) begin
+      when = "in the hclk cycle after the first edge that follows the release of hresetn";
+    end else begin
+      return;
+    end
+    fabric_ready_reported = 1;
+    fail({"hreadyout 0 ", when});
+  endfunction
+
+  always begin : fabric_ready_on_clock
+    @(posedge hclk);
+    if (!hresetn) begin
+      fabric_reset_acted = 1;
+      fabric_release_edges = 0;
+    end else if (fabric_release_edges < 2) begin
+      fabric_release_edges++;
+      if (fabric_release_edges == 1) begin
+        fabric_first_transfer = hsel && hready && htrans[1];
+      end
+    end
+    if (fabric_release_edges < 2) begin
+      #(0.1);
+      check_fabric_ready();
+    end
+  end
+
+  always begin : fabric_ready_on_reset
+    @(hresetn);
+    if (!hresetn) begin
+      fabric_ready_reported = 0;
+    end
+    #(0.1);
+    check_fabric_ready();
+  end
+
   // SEQUENCE HELPERS
   int lanes = 13;
   int cycles_per_pixel = 2;
@@ -1082,6 +1136,36 @@ module rukbat_nr_tb;
     source_abort = 0;
   endtask
 
+  // Asserts core_rst_n 0.2 ns after a core_clk edge that leaves both inputs offering a beat with
+  // tready high, an output beat offered, or both, and checks before the next edge that no stream
+  // port can complete a handshake. The inputs keep offering through that edge. Returns on it,
+  // with core_rst_n still low.
+  localparam int OFFER_SEARCH_CYCLES = 4000;
+
+  task automatic core_reset_at_offer(bit input_beats, bit output_beat, string what);
+    longint limit;
+    bit offered;
+    limit = core_cycles + OFFER_SEARCH_CYCLES;
+    offered = 0;
+    while (!offered && core_cycles < limit) begin
+      @(posedge core_clk);
+      #(0.2);
+      offered = (!input_beats || (amb_tvalid && amb_tready && flash_tvalid && flash_tready))
+                && (!output_beat || out_tvalid);
+    end
+    if (!offered) begin
+      fail($sformatf("%s: the ports were not offered within %0d core cycles", what, OFFER_SEARCH_CYCLES));
+    end
+    core_rst_n = 1'b0;
+    #(0.1);
+    if (amb_tready || flash_tready || out_tvalid) begin
+      fail($sformatf("%s: amb_tready %0b flash_tready %0b out_tvalid %0b with core_rst_n low, before the next core_clk edge",
+                     what, amb_tready, flash_tready, out_tvalid));
+    end
+    @(posedge core_clk);
+    source_abort = 1;
+  endtask
+
   // TESTS
 
   // SUSTAINED WORKLOADS
@@ -1315,6 +1399,60 @@ module rukbat_nr_tb;
     finish_case();
   endtask
 
+  // Segment of the framing case in which both inputs start a new stripe at line 3 beat 5
+  // (tuser_misplaced in model/gen_cases.py)
+  localparam int MISPLACED_SEGMENT = 8;
+  localparam int MISPLACED_BEAT = 3 * 128 + 5;
+  localparam int FRAME_RESET_CYCLES = 24;
+
+  // hresetn is asserted when the misplaced tuser beat is offered and held for 24 hclk cycles,
+  // which covers the two slots that the beat may wait in the skid buffer and the four flops of
+  // the toggle's crossing. IRQ_STATUS.FRAME_ERROR must be set once the reset is over. ENABLE
+  // and IRQ_ENABLE are written again at once, and the inputs send without gaps until then. A
+  // core that saw ENABLE low with both inputs idle would re-arm before the checks of the step.
+  task automatic frame_error_in_fabric_reset(int segment);
+    int ambient_first;
+    int ambient_count;
+    int flash_first;
+    int gap_percent [2];
+    logic [67:0] ambient_beat;
+    logic [67:0] flash_beat;
+    longint limit;
+    ambient_first = int'(segment_words[1 + 4 * segment]);
+    ambient_count = int'(segment_words[2 + 4 * segment]);
+    flash_first = int'(segment_words[3 + 4 * segment]);
+    ambient_beat = input_beat(0, ambient_first + MISPLACED_BEAT);
+    flash_beat = input_beat(1, flash_first + MISPLACED_BEAT);
+    if (!ambient_beat[65] || !flash_beat[65]) begin
+      fail($sformatf("segment %0d has no tuser beat on both inputs at beat %0d", segment, MISPLACED_BEAT));
+    end
+
+    limit = core_cycles + stripe_budget(4);
+    while (!(source_popped[0] == source_pushed[0] && source_offered[0]
+             && source_remaining[0] == ambient_count - MISPLACED_BEAT) && core_cycles < limit) begin
+      @(negedge core_clk);
+    end
+    if (core_cycles >= limit) begin
+      fail($sformatf("segment %0d: beat %0d never offered", segment, MISPLACED_BEAT));
+    end
+
+    @(negedge hclk);
+    hresetn = 1'b0;
+    gap_percent = source_gap_percent;
+    source_gap_percent = '{0, 0};
+    repeat (FRAME_RESET_CYCLES) @(negedge hclk);
+    ahb_release_reset = 1;
+    ahb_clear();
+    ahb_add(1, ADDRESS_IRQ_ENABLE, IRQ_FRAME_ERROR);
+    ahb_add(1, ADDRESS_CTRL, 32'h1);
+    ahb_go();
+    check_transfer(0, 0, 0, 0, "IRQ_ENABLE written in the first cycle after hresetn");
+    check_transfer(1, 0, 0, 0, "ENABLE written after hresetn");
+    poll_register(ADDRESS_IRQ_STATUS, IRQ_FRAME_ERROR, IRQ_FRAME_ERROR, 200,
+                  $sformatf("segment %0d: framing error found while hresetn was low", segment));
+    source_gap_percent = gap_percent;
+  endtask
+
   // Framing errors of every kind, each followed by a good stripe
   task automatic test_framing();
     int stripes_before;
@@ -1344,6 +1482,9 @@ module rukbat_nr_tb;
         end
       end
       run_segment(step_argument(step_index));
+      if (step_argument(step_index - 1) == MISPLACED_SEGMENT) begin
+        frame_error_in_fabric_reset(MISPLACED_SEGMENT);
+      end
       wait_sources(stripe_budget(16));
       if (complete > 0) begin
         wait_stripes(complete, stripe_budget(16));
@@ -1430,8 +1571,8 @@ module rukbat_nr_tb;
     wait_stripes(3, stripe_budget(stripe_height(2)));
     stripe_done_event("stripe on the kept working copy");
 
-    // Core reset in the middle of a tall stripe, with new tables written but not committed and the
-    // last beat of a line held at the output
+    // Core reset in the middle of a tall stripe, with new tables written but not committed, the
+    // last beat of a line held at the output and both inputs offering a beat that they are ready for
     run_segment(3);
     wait_beats(3, 200, stripe_budget(stripe_height(3)));
     if (sources_idle()) begin
@@ -1446,9 +1587,7 @@ module rukbat_nr_tb;
     while (!out_tvalid) begin
       @(negedge core_clk);
     end
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    source_abort = 1;
+    core_reset_at_offer(1, 1, "core reset with both inputs offered and an output beat held");
     expect_step(STEP_CORE_RESET, 1);
     seen = 0;
     for (int read = 0; read < 6; read++) begin
@@ -1483,9 +1622,10 @@ module rukbat_nr_tb;
     run_segment(4);
     wait_beats(6, 128, stripe_budget(stripe_height(6)));
     irq_forbidden = 1;
-    @(negedge core_clk);
-    #(0.1);
-    core_reset_pulse(10.0);
+    core_reset_at_offer(0, 1, "core reset in test mode with an output beat offered");
+    #(10.0 - ($realtime - reset_fall_time));
+    core_rst_n = 1'b1;
+    source_abort = 0;
     expect_step(STEP_CORE_RESET, 1);
     monitor_close(6);
     rearm();
@@ -1494,6 +1634,24 @@ module rukbat_nr_tb;
     irq_forbidden = 0;
     stripe_done_event("stripe done after a core reset in test mode");
     test_mode = 1'b0;
+
+    // Core reset inside a longer hresetn, with the done toggle at 1. The core reset clears the
+    // toggle, and the receiver must follow it while it sees the core in reset, even though its own
+    // hold lasts longer, so no event is raised when the hold ends.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    irq_forbidden = 1;
+    @(negedge hclk);
+    core_reset_pulse(10.0);
+    repeat (4) @(negedge hclk);
+    ahb_release_reset = 1;
+    ahb_clear();
+    ahb_add(1, ADDRESS_IRQ_ENABLE, 32'h3);
+    ahb_go();
+    check_transfer(0, 0, 0, 0, "IRQ_ENABLE written after hresetn");
+    repeat (16) @(negedge hclk);
+    expect_irq_status(32'h0, "IRQ_STATUS after a core reset inside hresetn");
+    irq_forbidden = 0;
     finish_case();
   endtask
 
@@ -1707,6 +1865,41 @@ module rukbat_nr_tb;
     for (int word = 0; word < TABLE_WORDS; word++) begin
       check_transfer(4 + word, 0, reset_table_word(word), 32'hFFFFFFFF, "table reset value");
     end
+
+    // hresetn asserted 1.1 ns into the first cycle of an ERROR response
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = ADDRESS_IRQ_ENABLE;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd0;
+    @(posedge hclk);
+    #(1.1);
+    if (hreadyout || !hresp) begin
+      fail($sformatf("byte write: hreadyout %0b hresp %0b, expected the first cycle of an ERROR response", hreadyout,
+                     hresp));
+    end
+    hresetn = 1'b0;
+    #(0.1);
+    if (!hreadyout) begin
+      fail("hreadyout 0 with hresetn asserted in the first ERROR cycle, before the next hclk edge");
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h3;
+    repeat (2) @(negedge hclk);
+    ahb_release_reset = 1;
+    ahb_clear();
+    ahb_add(0, ADDRESS_IRQ_ENABLE);
+    ahb_add(1, ADDRESS_IRQ_ENABLE, 32'h3, 3'd1);
+    ahb_add(0, ADDRESS_IRQ_ENABLE);
+    ahb_go();
+    check_transfer(0, 0, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE read in the first cycle after hresetn");
+    check_transfer(1, 1, 0, 0, "halfword write after hresetn");
+    check_transfer(2, 0, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE after a refused write");
 
     // Read and write of every table register
     ahb_clear();
@@ -2205,11 +2398,48 @@ module rukbat_nr_tb;
     monitor_close(stripe);
     stripe++;
     rearm();
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h3);
     run_segment(step_argument(step_index));
-    stripe++;
-    wait_stripes(stripe, stripe_budget(1));
+    wait_beats(stripe, 1, stripe_budget(1));
     ahb_expect(ADDRESS_CTRL, 32'h1, "COMMIT cleared by the copy of the next stripe");
+    stripe_done_in_fabric_reset(stripe);
     finish_case();
+  endtask
+
+  // The last output beat of a stripe is held, and taken 2 hclk cycles into an hresetn of 8 cycles.
+  // STRIPE_DONE must be set once the reset and its two settle cycles are over, so it still reads 0
+  // in the first cycle after the release, and irq must rise with IRQ_ENABLE written again.
+  task automatic stripe_done_in_fabric_reset(int stripe);
+    wait_beats(stripe, 128 * stripe_lines(stripe) - 1, stripe_budget(1));
+    sink_hold = 1;
+    while (!out_tvalid) begin
+      @(negedge core_clk);
+    end
+    if (monitor_stripe != stripe || monitor_beat != 128 * stripe_lines(stripe) - 1) begin
+      fail($sformatf("stripe %0d: the beat held before hresetn is beat %0d of stripe %0d, expected its last",
+                     stripe, monitor_beat, monitor_stripe));
+    end
+
+    repeat (2) @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    sink_hold = 0;
+    repeat (6) @(posedge hclk);
+    ahb_release_reset = 1;
+    ahb_clear();
+    ahb_add(0, ADDRESS_IRQ_STATUS);
+    ahb_add(1, ADDRESS_IRQ_ENABLE, 32'h3);
+    ahb_go();
+    check_transfer(0, 0, 32'h0, 32'hFFFFFFFF, "IRQ_STATUS in the first cycle after hresetn, within its settle cycles");
+    check_transfer(1, 0, 0, 0, "IRQ_ENABLE written after hresetn");
+    if (monitor_stripe <= stripe) begin
+      fail($sformatf("stripe %0d: last output beat not taken during hresetn", stripe));
+    end
+
+    repeat (15) @(negedge hclk);
+    expect_irq_status(IRQ_STRIPE_DONE, "last output beat taken while hresetn was low");
+    check_irq_pin(1, "STRIPE_DONE raised during hresetn and enabled after it");
   endtask
 
   // Programs a table set that differs from the reset values in STRIPE_LINES at most. The
