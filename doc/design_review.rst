@@ -7,11 +7,13 @@ from a later review of the routed design, which read the block matcher against t
 workload. DR-21 to DR-28 are misses that sign-off, the own checks and the flow's reports
 found while runs 06b and 07 closed the frozen RTL. Each was fixed in the flow with the RTL
 unchanged, or stands open. DR-29 is a fault of the frozen RTL that a bench run written for a
-surviving mutant found, and stands open. RC-1 to RC-3 come from a review of the copy race patch
+surviving mutant found. DR-30 to DR-32 are faults at the ports of the frozen RTL with the copy
+race patch, found by port checks at nine and thirteen lanes. The four are fixed together in the
+RTL of release 1.1, which is a new layout. RC-1 to RC-3 come from a review of the copy race patch
 by reading. RC-1 found the scan figures that the integration notes give for the ECO'd part wrong.
 RC-2 and RC-3 found no fault in the handshake, and each case they traced has since been given a
 bench run on the patched and the frozen RTL, or a written derivation where no bench can reach it.
-Those runs are not part of ``make ci``. ``make eco-rtl-check`` runs them on the patched copy.
+Those runs are not part of ``make ci``. ``make review-runs`` runs them on the RTL.
 
 The last column names what shows each fix: a testbench run (``test=NAME``), an own check (its
 make target), a sign-off check on a named run, or a run record. "Open" means that no such run
@@ -64,14 +66,16 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - high
      - With a reset synchroniser on ``hresetn``, a write in the first cycle after reset
        completes OKAY with no effect.
-     - ``hresetn`` is taken directly, as AMBA defines it; only the core side synchronises it.
+     - ``hresetn`` is taken directly on ``hclk`` and released after an ``hclk`` edge, as AMBA
+       AHB-Lite defines it; only the core side synchronises it.
      - bench runs ``test=resets`` (write and read in the first ``hclk`` cycle after reset) and
        ``test=reset_min`` (CTRL written in the first cycle after a two-cycle ``hresetn``)
    * - DR-5
      - high
      - Joining the inputs at the ports makes ``flash_tvalid`` to ``amb_tready`` combinational
        inside two 400 ps budgets, leaving 62 ps for a 101 to 157 ps path.
-     - Two-entry skid buffer per input with ``tready`` from a flop, join behind the buffers,
+     - Two-entry skid buffer per input with ``tready`` from a flop (gated only by the core
+       reset, DR-30), join behind the buffers,
        ``out_tready`` reaching only the output FIFO, credit-based issue.
      - bench run ``test=backpressure`` (inputs offset by up to two beats). Port timing in the
        func mode passes sign-off slack on run 07 with the port budgets that sign-off sdc holds
@@ -88,8 +92,9 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - medium
      - After ``hresetn`` alone, the core's stripe-done toggle meets a receiver reset to 0 and
        raises a false interrupt; a core reset alone does the same from the other side.
-     - Every toggle receiver loads its reference from its synchronised input during its own
-       reset, for two cycles after it, and while the other domain is in reset.
+     - Every toggle receiver loads its reference from its synchronised input, with no event,
+       while the other domain is seen in reset. Through its own reset and two cycles after it,
+       the reference is kept and no event is raised (DR-32).
      - bench run ``test=resets`` (each reset alone in mid-stripe with both event toggles at 1,
        ``irq`` watched for a false rise, IRQ_STATUS read 0 after it and the next STRIPE_DONE
        raised), which ``make sync-skew`` also runs with late synchronisers. No run writes 1 to
@@ -340,19 +345,54 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        fabric end arms on the low that it sees first and opens a copy for the stale request,
        which clears COMMIT. The next COMMIT then meets the core's own request and clears
        without a table load, so the next stripe runs on the old tables.
-     - None in the frozen RTL. A patch in eco/ makes the fabric end open no copy in the first
-       six ``hclk`` cycles after ``hresetn``, long enough for a request from before the reset to
-       leave its four flops, and drops the wait for a low request. It is applied to release
-       1.0's routed database as a functional ECO (``flow/eco_copy_race.tcl``), which makes
-       release 1.1.
-     - open, in signoff/pending. ``test=recovery +copy_race_first=0`` fails at the points
-       where ``hresetn`` starts 3 and 4 cycles after the stripe is offered (runs/mutants.rst).
-       On the patched copy it passes in ``make eco-rtl-check``, with late-capturing
-       synchronisers too, beside every other bench run. The ECO ran to the end on release
-       1.0's database in run 10 with no routing marker; sign-off's layout and timing checks
-       passed there, and design, bench, rtl, frozen and rebuilt passed with the corrected
-       configuration. DR-29 closes only with SIGNOFF PASS of ``make release-copy-race`` from a
-       clean checkout, which has not run
+     - The fabric end opens no copy in the first six ``hclk`` cycles after ``hresetn``, long
+       enough for a request from before the reset to leave its four flops, and no longer waits
+       for a low request (Copy race patch). The patch is applied in the RTL of release 1.1,
+       which is a new layout. Release 1.0 carries the fault.
+     - bench run ``test=recovery``, whose sweep of a two-cycle ``hresetn`` starts at the stripe
+       offer (point 0). It fails at points 3 and 4 on the frozen RTL of release 1.0 and passes
+       on the RTL of release 1.1, also with late-capturing synchronisers (``make sync-skew``).
+       Open until the sign-off of release 1.1 passes (run 11)
+   * - DR-30
+     - high
+     - ``amb_tready``, ``flash_tready`` and ``out_tvalid`` came from flops that take the
+       synchronised core reset on the next ``core_clk`` edge. When ``core_rst_n`` fell between
+       two edges, a beat offered at either input or held at the output was still transferred on
+       that edge with the block in reset, and the reset then dropped it.
+     - The three handshake outputs are gated by the core reset, which is asserted
+       asynchronously (and follows ``core_rst_n`` directly in test mode), so they are low as soon
+       as ``core_rst_n`` is low. The port budgets of 400 ps and 310 ps are unchanged.
+     - bench run ``test=resets`` (the core reset falls 0.2 ns after an edge that leaves both
+       inputs offering with ``tready`` high and the last beat of a line held at the output,
+       and both ``tready`` and ``out_tvalid`` are read low 0.1 ns later, in function and in test
+       mode). Fails on the RTL before the mend
+   * - DR-31
+     - medium
+     - ``hreadyout`` came from the data-phase flop, so an ``hresetn`` that fell inside the first
+       ERROR cycle left it low until the next ``hclk`` edge. AMBA AHB-Lite requires a slave to
+       drive HREADYOUT high during reset, and allows the reset to be asserted asynchronously.
+     - ``hreadyout`` is the data-phase flop ORed with the inverted ``hresetn``. The path from
+       ``hresetn`` to ``hreadyout`` is a false path in the func mode, because the fall is
+       asynchronous and the edge that releases the reset finds the flop at 1.
+     - bench run ``test=ahb`` (``hresetn`` falls 1.1 ns into the first ERROR cycle of a byte
+       write, and ``hreadyout`` is read high before the next edge), and in every run a bench
+       assertion that ``hreadyout`` is 1 while ``hresetn`` is low and until the first edge
+       after its release, which covers the false path. Fails on the RTL before the mend
+   * - DR-32
+     - high
+     - The toggle receivers loaded their reference through the fabric's own reset and two
+       cycles after it, so a STRIPE_DONE or FRAME_ERROR that the core raised while ``hresetn``
+       was low was consumed with no event. A driver that waits for STRIPE_DONE of the stripe in
+       progress before it stops the streams then hangs.
+     - The receivers keep their reference through the fabric's own reset and the two settle
+       cycles and load it, with no event, only while the core is seen in reset. The event is
+       raised once the settle cycles are over.
+     - bench runs ``test=recovery`` (the last output beat taken two cycles into an eight-cycle
+       ``hresetn``, STRIPE_DONE read about 40 ns after the release and ``irq`` raised once
+       IRQ_ENABLE is written again) and ``test=framing`` (a framing error found during a
+       24-cycle ``hresetn`` sets IRQ_STATUS.FRAME_ERROR after it). ``test=resets`` checks that a
+       core reset inside a longer ``hresetn`` raises no event. Both fail on the RTL before the
+       mend
    * - RC-1
      - serious
      - The ECO adds three flops to chain 7, so it grows from 782 to 785 flops. Every scan flop
@@ -362,7 +402,7 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - The chain file of each release (clock, ports, length, polarity and order of each chain) is
        a hand-off view, ``rukbat_nr_scan_chains.txt``, written by ``make views`` and compared by
        sign-off's rebuilt check with the committed copy. The integration notes' chain table is
-       generated from the views of 1.0 and 1.1 (``make chain-table``).
+       generated from the view of the current release (``make chain-table``).
      - own check ``make scan-shift`` compares ``scan_out`` with the view's length and polarity,
        and ``make scan-shift-bad`` sees it fail on a copy of the view with chain 3 two flops
        longer and on one with chain 7's polarity reversed. On run 10's ECO'd netlist the shift
@@ -383,38 +423,39 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        and the input re-armed as soon as STATUS allows. Where COMMIT is still set (37 of 64
        points plain), a copied write gets ERROR, ENABLE alone is written and the next stripe runs
        on the committed set and clears COMMIT. Passes on the frozen and the patched RTL, also with
-       late-capturing synchronisers, in ``make eco-rtl-check``
+       late-capturing synchronisers, in ``make review-runs``
    * - RC-3a
      - none found
      - Hold-off against an ``hresetn`` longer than two cycles that meets a copy, with COMMIT in
        the first cycle after it.
      - None needed. The counter is held at its load value for the whole reset.
-     - bench runs ``test=recovery +copy_race_first=0 +copy_race_reset=N`` for 3, 4 and 8
-       cycles. Pass on the patched RTL. The frozen RTL fails at 3 cycles with late-capturing
+     - bench runs ``test=recovery +copy_race_reset=N`` for 3, 4 and 8
+       cycles. Pass on the patched RTL and on the RTL of release 1.1 (``make review-runs``). The frozen RTL fails at 3 cycles with late-capturing
        synchronisers (seeds 2 and 3)
    * - RC-3b
      - none found
      - A second ``hresetn`` inside the hold-off, after a COMMIT in the first cycle after the
        first one, so that the second reset can meet the core's new request while it crosses.
      - None needed. The second reset loads the counter again.
-     - bench runs ``test=recovery +copy_race_first=0 +copy_race_second=G`` for gaps of 1 to 6
-       cycles. Pass on the patched RTL. The frozen RTL fails at gaps of 3 to 6, plain and with
+     - bench runs ``test=recovery +copy_race_second=G`` for gaps of 1 to 6
+       cycles. Pass on the patched RTL and on the RTL of release 1.1 (``make review-runs``). The frozen RTL fails at gaps of 3 to 6, plain and with
        late-capturing synchronisers
    * - RC-3c
      - none found
      - COMMIT written in a later cycle of the hold-off, or in every cycle of it.
      - None needed. The hold-off does not depend on COMMIT.
-     - bench runs ``test=recovery +copy_race_first=0 +copy_race_commit=D`` for cycles 2 to 6 and
-       ``+copy_race_burst=6``. Pass on the patched RTL. The frozen RTL fails at cycles 2 and 3
+     - bench runs ``test=recovery +copy_race_commit=D`` for cycles 2 to 6 and
+       ``+copy_race_burst=6``. Pass on the patched RTL and on the RTL of release 1.1 (``make
+       review-runs``). The frozen RTL fails at cycles 2 and 3
        and with the burst, with late-capturing synchronisers only
    * - RC-3d
      - none found
      - COMMIT written again while the first copy after the fabric reset is open.
      - None needed. Such a write has no effect and one copy is taken (interface description,
        Where requests meet).
-     - bench run ``test=recovery +copy_race_first=0 +copy_race_burst=12`` (writes on edges 2 to
+     - bench run ``test=recovery +copy_race_burst=12`` (writes on edges 2 to
        13 after ``hresetn``, the copy open from edge 8 and COMMIT cleared on edge 16). Passes on
-       the patched RTL and fails on the frozen RTL, plain and with late-capturing synchronisers
+       the patched RTL and on the RTL of release 1.1 (``make review-runs``) and fails on the frozen RTL, plain and with late-capturing synchronisers
    * - RC-3e
      - none found
      - Return from scan shift to function with the hold-off counter loaded by the shift.

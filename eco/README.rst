@@ -3,14 +3,18 @@ Copy race patch
 
 ``copy_race.patch`` changes the fabric end of the table-copy handshake in the register slave
 (``ahb_regs``). After a fabric reset the slave opens no copy for six ``hclk`` cycles, so a copy
-request that was still crossing when the reset came can no longer open one. The RTL in rtl/ is
-frozen and its layout is signed off, so the fix stands as a patch that make applies to a copy of
-the RTL, and it will reach the layout as a functional ECO on the routed database.
+request that was still crossing when the reset came can no longer open one.
 
-The ECO stage (``flow/eco_copy_race.tcl``) has run to the end on release 1.0's routed database in
-run 10 (runs/run10_copy_race.rst), which also ran the ECO's own sign-off. Release 1.0 and its
-views, in views/, still carry the fault, and ``copy_race`` stays in signoff/pending until a
-release 1.1 built in one go from a clean checkout passes its sign-off.
+The patch is applied in rtl/ from commit 672d4ad on, together with the mends of DR-30 to DR-32,
+and release 1.1 is a new layout of that RTL (runs/run11_release.rst). The functional ECO of the
+patch on release 1.0's routed database (``flow/eco_copy_race.tcl``, run 10,
+runs/run10_copy_race.rst) is therefore not part of any release. Its stage, its timing and
+equivalence scripts (``flow/eco_copy_race_timing.tcl``, ``scripts/eco_equiv``,
+``scripts/design_patched``, ``scripts/synth_module``) and its sign-off configuration
+(signoff/rukbat_nr_eco.toml, with the views of run 10 in views/copy_race) stay in the tree outside
+the build and CI. They run at commit f833f01, whose Makefile has the targets (``make
+eco-rtl-check``, ``make eco-copy-race``, ``make release-copy-race``). The review cases below ran
+there on a patched copy, and ``make review-runs`` runs their bench runs on the RTL in place.
 
 Fault
 -----
