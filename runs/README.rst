@@ -142,6 +142,16 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,246
      - ``run10_copy_race.rst``
+   * - 11
+     - 672d4ad, the copy race fix and the reset mends, ``make views`` from a fresh clone
+     - detailed route with 0 markers, ECO stage; the slew step's detailed routing did not finish
+     - +27.3 (ECO stage, before its swaps)
+     - 0
+     - +6.2 (ECO stage, before its swaps)
+     - 0
+     - 0 after the base detailed route
+     - not measured
+     - ``run11_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
