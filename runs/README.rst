@@ -144,7 +144,8 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - ``run10_copy_race.rst``
    * - 11
      - 672d4ad, the copy race fix and the reset mends, ``make views`` from a fresh clone
-     - detailed route with 0 markers, ECO stage; the slew step's detailed routing did not finish
+     - detailed route with 0 markers, ECO stage; the slew step's detailed routing did not converge
+       and was stopped (976 markers)
      - +27.3 (ECO stage, before its swaps)
      - 0
      - +6.2 (ECO stage, before its swaps)

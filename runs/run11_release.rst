@@ -16,8 +16,8 @@ The reset mends change ports in five places, so the fix is a new layout and not 
 on release 1.0's database. ``make views`` ran the flow and the views in one command from a
 fresh clone of 672d4ad with an empty build folder, started at 13:12:01 UTC. The plan was to
 commit the views, bring the clone to that commit and run ``make -o views signoff`` on the same
-build folder. The run did not get that far: its slew step was still in detailed routing when
-the session ended, so run 11 is a development run and not the release build.
+build folder. The run did not get that far. Its slew step did not converge in detailed routing
+and was stopped, so run 11 is a development run and not the release build.
 
 Flow
 ----
@@ -50,17 +50,32 @@ Stage times are the flow's own log lines.
      - about 3 min
      - before: setup +27.3 ps at SS, hold +6.2 ps at FF; 135 cells swapped slower for hold
    * - slew step
-     - not finished
-     - 4 nets over 288 ps at SS, 11 buffers in 11 load clusters, 15 nets to route again
+     - 1 h 47 min, stopped
+     - 4 nets over 288 ps at SS, 11 buffers in 11 load clusters, 15 nets to route again;
+       976 markers when stopped
 
 The ECO stage's two-corner session read setup at -1,678.5 ps after its swaps, the wrong reading
 that run 07 first showed (What is open, README). Sign-off would have judged the result.
 
-The slew step's detailed routing ended its second iteration with 488 markers and then hit
-DRT-1231 on ``u_ahb_regs/fabric_range_table[436]`` D. The stage's scripted retry took the wires
-of the pin's net and routed again, which started from 1,116 markers. The first pass alone took
-longer than the whole slew step of run 09 (37 min 50 s with 0 markers), so this layout's repair
-buffers fall where the router needs more iterations. We have not read the marker map yet.
+The slew step's detailed routing ended its first two iterations with 628 and 488 markers and
+then hit DRT-1231 on ``u_ahb_regs/fabric_range_table[436]`` D. The stage's scripted retry took
+the wires of the pin's net and routed again, which started from 1,116 markers and reached 976
+after its next iteration. We stopped the run there, at 17:55 UTC, because it was not converging
+and the session could not have finished the final stage, views and sign-off. The first pass
+alone took longer than the whole slew step of run 09 (37 min 50 s with 0 markers).
+
+Most markers are metal spacing on M1 and M2 (first iteration of the retry)::
+
+   Viol/Layer          M1     M2     M3     M4     V4     M5     V5     M6     V6
+   Metal Spacing      378    586      3      1      0      0      0      2      0
+   Short                0     15     15      9      1      6      0     23      0
+   eolKeepOut           0     21      3     12      0      6      0     15      0
+
+The routing has no wire on M1, so the M1 markers lie between cell shapes, which no routing
+iteration can clear. Only 11 buffers were placed and 15 nets lost their wires, so we expect the
+markers next to the new buffers or the 135 swapped cells. The marker report was not written,
+because the stage was stopped before the router returned, and their places have not been read.
+That is the first step of the next run, before the slew step runs again.
 
 Bench on the frozen RTL
 -----------------------
