@@ -71,11 +71,18 @@ Most markers are metal spacing on M1 and M2 (first iteration of the retry)::
    Short                0     15     15      9      1      6      0     23      0
    eolKeepOut           0     21      3     12      0      6      0     15      0
 
-The routing has no wire on M1, so the M1 markers lie between cell shapes, which no routing
-iteration can clear. Only 11 buffers were placed and 15 nets lost their wires, so we expect the
-markers next to the new buffers or the 135 swapped cells. The marker report was not written,
-because the stage was stopped before the router returned, and their places have not been read.
-That is the first step of the next run, before the slew step runs again.
+The stopped stage wrote no marker report. To read where the markers lie, we ran the slew step
+once more on a copy of its input with the router limited to two iterations, at twelve threads,
+outside the build (a diagnosis, not a result). It reached the same 628 and 488 markers and wrote
+the report. Of the 488 markers, 480 are metal spacing, 357 name a supply rail (VSS or VDD) and
+295 a clock net: the ``core_clk`` trunks (``core_clk_trunk_1_net`` to ``_5_net`` and
+``_east_net``) and the nets of the ``hclk`` gates in ``u_ahb_regs`` (``clknet_0_u_ahb_regs/...``).
+Only 5 name a net of the new buffers. Most lie in the east third of the die (x from 200 to
+260 um, y from 80 to 160 um). The markers therefore sit on clock nets that the stage never
+freed, next to the rails, and not on the 15 nets that it freed. The base route was clean, so
+those clock nets' shapes change inside the stage. The next step is to find why, with the
+stage's incremental global route as the first suspect, and to keep their wires fixed while the
+changed nets are routed.
 
 Bench on the frozen RTL
 -----------------------
@@ -113,6 +120,9 @@ Checks on the RTL
    * - ``make ci-flow`` at four threads
      - exit 0; ``signoff --early`` passes sdc (21 of 21), constrained (19 of 19) and exceptions
        (3 of 3), 17 exceptions
+   * - ``make ci-function`` (cab549b)
+     - exit 0: lock, design, bench, coverage and mutants pass, with the four-state and
+       late-capturing synchroniser checks
 
 What was not run
 ----------------
