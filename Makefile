@@ -96,8 +96,11 @@ route: cts
 # ECO
 # Setup and hold are read on the extracted routed database, and misses are repaired there by
 # threshold-flavour swaps, which leave the routing as it is. Nets whose loads come within 10% of
-# the slew limit then get buffers, and only those nets are routed again. The result is the routed
-# database of the flow variant "eco", from which the final stage runs.
+# the slew limit (the aim, 288 ps) then get the fastest flavour of their driver, again with no
+# new wire. Nets with a load still over 304 ps get buffers, and the block is routed again. The
+# result is the routed database of the flow variant "eco", from which the final stage runs.
+ECO_SLEW_AIM := 288
+ECO_SLEW_BUFFER := 304
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 eco: route
 	rm -rf $(FINAL_RESULTS) && mkdir -p $(FINAL_RESULTS)
@@ -105,8 +108,12 @@ eco: route
 	ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_THREADS=$(NUM_CORES) ECO_DONT_USE="$(DONT_USE)" \
 	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init flow/eco.tcl 2>&1 | tee $(FINAL_RESULTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	ECO_DIR=$(FINAL_RESULTS) openroad -exit -no_init flow/eco_apply.tcl
+	ECO_DIR=$(FINAL_RESULTS) ECO_SWAPS=swaps.txt openroad -exit -no_init flow/eco_apply.tcl
 	ECO_DIR=$(FINAL_RESULTS) ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	ECO_SLEW_AIM=$(ECO_SLEW_AIM) openroad -exit -no_init flow/eco_slew_swap.tcl 2>&1 \
+	| tee $(FINAL_RESULTS)/eco_slew_swap.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_DIR=$(FINAL_RESULTS) ECO_SWAPS=slew_swaps.txt openroad -exit -no_init flow/eco_apply.tcl
+	ECO_DIR=$(FINAL_RESULTS) ECO_SLEW_AIM=$(ECO_SLEW_AIM) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_LOG=$(FINAL_RESULTS)/eco_slew.log stdbuf -oL -eL openroad -exit -no_init flow/eco_slew.tcl 2>&1 \
 	| tee $(FINAL_RESULTS)/eco_slew.log; test $${PIPESTATUS[0]} -eq 0

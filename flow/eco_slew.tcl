@@ -1,7 +1,11 @@
 # SLEW ECO ON THE ROUTED DATABASE
-# Nets whose loads see more than 90% of the slew limit at SS on the extracted routing get one
-# buffer for each cluster of loads. The new cells are placed with every other cell locked, only
-# the changed nets lose their wires, and the router then routes those nets alone.
+# Runs after flow/eco_slew_swap.tcl has given the drivers of nets over the aim their fastest
+# flavour. Pins still over the aim (ECO_SLEW_AIM ps at SS) are listed in slew_before.txt. Nets
+# with a load over ECO_SLEW_BUFFER ps get one buffer for each cluster of loads. The new cells are
+# placed with every other cell locked, only the changed nets lose their wires, and the router
+# then runs on the whole block. That route did not converge on run 11's database (976 markers,
+# metal spacing on M1 and M2 at clock nets that it never freed), so buffers are kept for loads
+# close to the limit itself, and a net between the two figures stays as it is.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
 set out $::env(ECO_DIR)
@@ -25,27 +29,35 @@ source [file dirname [info script]]/upper_layer_rc.tcl
 set_propagated_clock [all_clocks]
 read_spef $out/before.spef
 
-# NETS OVER 90% OF THE LIMIT
-# Sign-off's limit is Liberty's 320 ps. A design limit of 288 ps makes the violator report list
-# every pin within 10% of it.
-set limit 288
+# NETS OVER THE AIM AND THE BUFFER FIGURE
+# Sign-off's limit is Liberty's 320 ps. A design limit at the aim makes the violator report list
+# every pin within that margin of it.
+set limit $::env(ECO_SLEW_AIM)
+set buffer_limit $::env(ECO_SLEW_BUFFER)
 set_max_transition $limit [current_design]
 report_check_types -max_slew -violators -digits 1 > $out/slew_before.txt
 set block [ord::get_db_block]
 set nets {}
+set over_aim 0
 set stream [open $out/slew_before.txt]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+  if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+    incr over_aim
+    if {$slew <= $buffer_limit} {
+      continue
+    }
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
     if {[lsearch -exact $nets $name] < 0} {
       lappend nets $name
     }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco_slew: unparsed line in $out/slew_before.txt: $line"
   }
 }
 close $stream
-puts "eco_slew: [llength $nets] nets over $limit ps at SS"
+puts "eco_slew: $over_aim pins over $limit ps at SS, [llength $nets] nets with a load over $buffer_limit ps"
 if {[llength $nets] == 0} {
   exit
 }
