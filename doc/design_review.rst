@@ -307,7 +307,12 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        not cured: global routing left 71 scan enable pins over the limit, and sign-off
        electrical failed with 79 at SS (worst 469.4 ps). Repair timing still worked on paths
        from ``scan_en`` to the test enables of leaf clock gates (runs/run08_release.rst). The
-       ECO stage's slew step (``flow/eco_slew.tcl``) answers the symptom; open
+       ECO stage's slew step answers the symptom; open. From commit fe4f403 the step first
+       gives the drivers of nets over 288 ps their fastest flavour (``flow/eco_slew_swap.tcl``)
+       and buffers only loads still over 304 ps (``flow/eco_slew.tcl``), because the buffers'
+       detailed route of the whole block did not converge on run 11. On run 11 three drivers
+       went to SL, no load stayed over 304 ps, and sign-off read the worst slew at 300.7 ps at
+       SS and 303.8 ps at FF against 320 ps (runs/run11_release.rst)
    * - DR-26
      - low
      - The ECO stage read run 07's routed database at hold -0.9 ps at FF, on a scan link from

@@ -205,7 +205,7 @@ Each clock has its own tree inside the block. Six root gates sit on ``core_clk``
 clock pins are clocked about 30 ps ahead of their port registers. The timing models carry the
 tree with zero source latency, so the parent balances its own tree to the block's insertion. The
 figures below come from ``make clock-report`` on the extracted final database. Run 06b is given
-beside run 08e, the final database, for comparison.
+beside run 11, the final database of release 1.1, for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -214,31 +214,31 @@ beside run 08e, the final database, for comparison.
      - run 06b insertion (ps)
      - run 06b mean (ps)
      - run 06b skew (ps)
-     - run 08e insertion, mean and skew (ps)
+     - run 11 insertion, mean and skew (ps)
    * - ``core_clk``, SS
      - 282.7 to 351.9
      - 327.2
      - 69.2
-     - 262.7 to 330.5, mean 307.3, skew 67.8
+     - 257.3 to 328.3, mean 302.2, skew 71.0
    * - ``core_clk``, FF
      - 192.7 to 236.3
      - 220.9
      - 43.6
-     - 181.6 to 228.6, mean 208.3, skew 47.0
+     - 177.0 to 229.9, mean 204.2, skew 52.9
    * - ``hclk``, SS
      - 208.4 to 226.3
      - 216.7
      - 17.9
-     - 203.3 to 227.6, mean 221.1, skew 24.3
+     - 203.3 to 223.6, mean 217.5, skew 20.3
    * - ``hclk``, FF
      - 128.4 to 150.2
      - 136.4
      - 21.8
-     - 131.9 to 144.4, mean 139.0, skew 12.5
+     - 130.5 to 149.5, mean 137.3, skew 19.1
 
 The specification limits skew to 80 ps and insertion to 350 ps. Run 06b missed the insertion
-limit by 1.9 ps at SS on a leaf of the block matcher, and run 08e meets both with 19.5 ps and
-12.2 ps to spare. The clock report (doc/clock_report.rst) gives every branch and SRAM pin.
+limit by 1.9 ps at SS on a leaf of the block matcher, and run 11 meets both, with 21.7 ps of
+insertion and 9.0 ps of skew to spare. The clock report (doc/clock_report.rst) gives every branch and SRAM pin.
 
 Resets
 ------
@@ -405,11 +405,8 @@ A full load of release 1.1 takes 2,219 ``core_clk`` cycles and 785 ``hclk`` cycl
 
 .. END scan chain table
 
-The view of 1.0 was written by ``make chain-view`` from the chain file of a rebuild of commit
-29c4188 (``make final``, the RTL and flow of release 1.0) once global placement had stitched the
-chains, and its lengths equal those of run 09. Release 1.1 is a new synthesis and placement, so
-its chains have other lengths and orders. Its columns are added from its own view once its
-final stage has run.
+The view of 1.1 was written by ``make views`` in run 11. Release 1.0's chains have other orders
+and chain 7 held 782 flops there; its view is at commit f833f01.
 
 ``make scan-shift`` flushes a random pattern through every chain of the final netlist, with the
 view as the tester reads it. ``scan_out`` is compared with the length and polarity that each
@@ -562,10 +559,12 @@ views folder as ``ABSTRACT_VIEWS`` (default ``build/views``) and the folder of t
 Run on the final views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of run 08e (``make views`` on its final database, the copies in views/), every
-check passed (``ABSTRACT CHECK PASS``, 32 of 32), and each of the four broken copies failed on its own
-line alone (``ABSTRACT CHECK ON BROKEN VIEWS PASS``), the raised arcs at -20.0 ps. The slacks
-below are those with the parent's side of each port held to its budget.
+On the views of run 11 (``make views`` on its final database, the copies in views/), every
+check passed (``ABSTRACT CHECK PASS``, 32 of 32). The broken copies (``make abstract-check-bad``)
+last ran on release 1.0's views of run 08e, where each failed on its own line alone, and were
+not run on release 1.1's. The slacks below are those with the parent's side of each port held
+to its budget. ``amb_tready`` now leaves through the gate of the core reset, so its setup slack
+fell from +279.0 ps in release 1.0 to +63.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -576,28 +575,28 @@ below are those with the parent's side of each port held to its budget.
      - hold at FF (ps)
    * - ``amb_tdata[0]`` (in)
      - 400
-     - +234.0
-     - +38.8
+     - +240.4
+     - +38.5
    * - ``out_tready`` (in)
      - 310
-     - +170.0
-     - +34.9
+     - +197.6
+     - +29.4
    * - ``hwdata[0]`` (in)
      - 1250
-     - +845.0
-     - +34.3
+     - +905.4
+     - +20.0
    * - ``amb_tready`` (out)
      - 400
-     - +279.0
-     - +41.1
+     - +63.7
+     - +153.4
    * - ``out_tdata[0]`` (out)
      - 310
-     - +408.8
-     - +17.3
+     - +383.1
+     - +34.9
    * - ``hrdata[0]`` (out)
      - 1250
-     - +400.7
-     - +413.7
+     - +510.1
+     - +347.0
 
 Trial comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,9 +666,9 @@ Release 1.1
 -----------
 
 Release 1.1 is a new layout of the RTL with the copy race fix (DR-29) and the reset mends of
-DR-30 to DR-32, on the same outline, pin plan, grid and clock tree scheme as release 1.0. It is
-not built yet, and views/ holds the views of release 1.0 until it is. For the parent the changes
-are these.
+DR-30 to DR-32, on the same outline, pin plan, grid and clock tree scheme as release 1.0. Run 11 built it and
+passed sign-off; its build from a clean checkout (run 12) has no verdict yet. views/ holds its
+views. For the parent the changes are these.
 
 - ``amb_tready``, ``flash_tready`` and ``out_tvalid`` fall as soon as ``core_rst_n`` falls, and
   ``hreadyout`` is high while ``hresetn`` is low (Resets). The func SDC holds a false path
@@ -679,8 +678,10 @@ are these.
   A COMMIT written in that time is kept and taken by the copy that follows.
 - A STRIPE_DONE or FRAME_ERROR that the core raises while ``hresetn`` is low sets its
   IRQ_STATUS bit once the reset and its two settle cycles are over.
-- The synthesis and placement are new, so every view is renewed and the scan chains have new
-  lengths and orders. The tester must take the chain view of 1.1.
+- The synthesis and placement are new. The abstract is byte for byte that of 1.0; the timing
+  models, arrivals and SDC views are new, and ``amb_tready`` has 63.7 ps of setup slack left at
+  its 400 ps budget (Abstract check). The core chains keep their lengths (2,218 to 2,219 flops),
+  chain 7 holds 785 flops, and every order is new. The tester must take the chain view of 1.1.
 
 Run 10 made the copy race fix alone as a functional ECO on release 1.0's routed database (Copy
 race patch, ECO run). The reset mends change the ports in five places, so that ECO was not

@@ -143,17 +143,19 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 15,246
      - ``run10_copy_race.rst``
    * - 11
-     - 672d4ad, the copy race fix and the reset mends, ``make views`` from a fresh clone
-     - detailed route with 0 markers, ECO stage; the slew step's detailed routing did not converge
-       and was stopped (976 markers)
-     - +27.3 (ECO stage, before its swaps)
+     - 672d4ad, the copy race fix and the reset mends, ``make views`` from a fresh clone; then
+       the ECO stage of fe4f403 and the final stage, views and sign-off of 6e04b7d on the same
+       build folder
+     - final database, GDS, views and release folder, SIGNOFF PASS, every own check passing. The
+       first attempt's slew step did not converge (976 markers) and was stopped
+     - +27.3 (sign-off)
      - 0
-     - +6.2 (ECO stage, before its swaps)
+     - +11.6 (sign-off)
      - 0
-     - 0 after the base detailed route
-     - not measured
+     - 0
+     - 15,289
      - ``run11_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and
-``density.png`` are run 08e, drawn by ``make runs/placement.png runs/density.png``.
+``density.png`` are run 11, drawn by ``make runs/placement.png runs/density.png``.

@@ -16,8 +16,12 @@ The reset mends change ports in five places, so the fix is a new layout and not 
 on release 1.0's database. ``make views`` ran the flow and the views in one command from a
 fresh clone of 672d4ad with an empty build folder, started at 13:12:01 UTC. The plan was to
 commit the views, bring the clone to that commit and run ``make -o views signoff`` on the same
-build folder. The run did not get that far. Its slew step did not converge in detailed routing
-and was stopped, so run 11 is a development run and not the release build.
+build folder. That first attempt's slew step did not converge in detailed routing and was
+stopped. The ECO stage then ran again on the same build folder with the slew step of commit
+fe4f403, which swaps flavours instead of adding buffers, and the final stage, the views and
+sign-off followed (ECO stage again, below). Run 11 is therefore a development run in three
+parts and not the release build; run 12 builds release 1.1 in one go from a clean checkout
+(runs/run12_release.rst).
 
 Flow
 ----
@@ -80,9 +84,119 @@ the report. Of the 488 markers, 480 are metal spacing, 357 name a supply rail (V
 Only 5 name a net of the new buffers. Most lie in the east third of the die (x from 200 to
 260 um, y from 80 to 160 um). The markers therefore sit on clock nets that the stage never
 freed, next to the rails, and not on the 15 nets that it freed. The base route was clean, so
-those clock nets' shapes change inside the stage. The next step is to find why, with the
-stage's incremental global route as the first suspect, and to keep their wires fixed while the
-changed nets are routed.
+those clock nets' shapes change inside the stage.
+
+The router's own summaries show that it does not clear them: the M1 and M2 metal spacing
+markers stand at 189 and 296, then 189 and 290, over the first two iterations, and exactly
+double after the retry (378 and 586), which counts them again. The nets that they name include
+the trunks, which carry the double-spacing rule ``clock_trunk`` of ``flow/clock_tree.tcl``, and
+the root nets of the ``hclk`` gates, which carry the tree builder's ``CTS_NDR_1``. We read that as
+the router judging, against the double spacing, vias at clock pins beside the rails that its
+first route placed and accepted; it is not proven, and the buffer route stays unexplained. The
+ECO stage's copy race route of run 10 (354 markers, then 0) and the slew steps of runs 08 and
+09 converged on release 1.0's database.
+
+ECO stage again
+---------------
+
+The slew step now swaps before it buffers (commit fe4f403). ``flow/eco_slew_swap.tcl`` reads the
+database after the timing swaps at SS and FF in one session, before any change in it, lists the
+drivers of nets with a load over the aim of 288 ps, and gives each that is not yet SL its SL
+flavour where its output pins keep 25 ps of hold slack. ``flow/eco_apply.tcl`` applies the list
+by odb, as it does the timing swaps. ``flow/eco_slew.tcl`` then buffers only nets with a load
+still over 304 ps. The flavours share footprint and pins, so no wire changes and the extraction
+from before the swaps still holds.
+
+``make -o route eco`` on run 11's build folder, at eight threads, from 19:08 to 19:15 UTC::
+
+   eco: 0 cells made faster, 135 cells made slower
+   eco_apply: 135 cells swapped from swaps.txt
+   eco_slew_swap: 4 drivers of nets over 288 ps at SS or FF
+   eco_slew_swap: u_block_matcher/g_flash[9].u_row/_552_ is AND3x1_ASAP7_75t_SL, no faster flavour
+   eco_slew_swap: u_window_unit/_11387_ AO22x1_ASAP7_75t_R to AO22x1_ASAP7_75t_SL
+   eco_slew_swap: u_window_unit/_11405_ AO22x1_ASAP7_75t_R to AO22x1_ASAP7_75t_SL
+   eco_slew_swap: wire10207 BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_SL
+   eco_apply: 3 cells swapped from slew_swaps.txt
+   eco_slew: 9 pins over 288 ps at SS, 0 nets with a load over 304 ps
+
+The timing passes swapped the same counts as the first attempt (131 and 4 at FF).
+``u_window_unit/_11405_`` drives one load 64 um away (332.6 ps before, the only loads over
+Liberty's 320 ps), ``_11387_`` one load 62 um away (298.5 ps; the message of commit fe4f403 gives
+30 um, which is wrong), and ``wire10207`` 48 scan enables of three matcher rows (308.1 ps). Nine
+pins stay over the aim, the worst at 300.7 ps (the AND3x1 at SL and eight scan enables on the
+swapped buffer's net). No router ran. ``make -o eco views`` then wrote the final database, the GDS
+(19:17 to 19:24 UTC, design area 26,031 um2, 62% utilization) and the views (19:24 to 19:26 UTC).
+
+The abstract equals release 1.0's byte for byte. The timing models, arrivals, SDC views and the
+chain view are new, with chain 7 at 785 flops. They are committed in views/ (commit 6e04b7d).
+
+Sign-off and own checks
+-----------------------
+
+The clone was brought to commit 6e04b7d, which holds the views, with its build folder kept, and
+``make -o views -o final -o eco signoff NUM_CORES=5 SIGNOFF_ARGS=--record RUN="run 11"`` ran the
+whole sign-off beside the own checks, the five worst paths and the abstract check, from 19:31 to
+21:17 UTC, beside the first stages of run 12. The clone lies outside the project folder, so the
+lock check had no lock to compare (N/A); it passed in the working checkout (``signoff run
+--only lock``).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 527 s
+   PASS  slack        42 of 42 items passed, 532 s
+   PASS  bench        16 of 16 items passed, 1125 s
+   PASS  drc          3 of 3 items passed, 5417 s
+   PASS  gatesim      24 of 24 items passed, 5791 s
+   PASS  mutants      2 of 2 items passed, 5954 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rukbat_nr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   signoff: sign-off exit 0, own checks exit 0, release folder exit 0
+
+Gate-level simulation ran every configured bench run on the synthesised and the final netlist,
+``test=recovery`` among them with its sweep from the offer, at four draws each: all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - source
+   * - setup slack at SS, hold slack at FF
+     - +27.3 ps, +11.6 ps (aims +20 and +5 ps)
+     - sign-off (runs/signoff.csv), ``make worst-paths``
+   * - worst slew
+     - 300.7 ps at SS, 303.8 ps at FF, against 320 ps
+     - sign-off's max_slew reports
+   * - static IR drop
+     - 1.71% (12.0 mV) on VDD, 1.20% on VSS
+     - sign-off ir
+   * - clock insertion, skew
+     - ``core_clk`` 328.3 ps at SS and 229.9 ps at FF, skew 71.0 and 52.9 ps; ``hclk`` skew
+       20.3 and 19.1 ps
+     - ``make clock-report``, doc/clock_report.rst
+   * - SLVT share, hold buffers
+     - 24.06% of cells; 13,566 buffers, 6.47% of cell area
+     - ``make cell-shares``
+   * - idle power
+     - 3.1% of full load (1.32 of 43.0 mW of cells)
+     - ``make idle-power``
+   * - scan shift
+     - 8 chains flushed in the final netlist (7 x 2,218 to 2,219 on ``core_clk``, 785 on ``hclk``)
+     - ``make scan-shift``
+   * - abstract check
+     - 32 of 32
+     - ``make abstract-check``
+   * - cells, wire
+     - 108,852 cells (taps, fillers and decaps aside), 15,288.9 um2; 666,969 um of wire
+     - ``make cell-shares``, sign-off
+   * - GDS, netlist (SHA-256)
+     - ``d63c892846615d6f2f6f...``, ``70eea36764249649d0fc...``
+     - build/views
+
+The five worst setup paths at SS run from ``u_block_matcher/u_sad_engine/flash[5][7]`` to the
+SAD engine's pair sums (15 levels) and from ``flash_tvalid`` to ``u_stream_in``; the five worst
+hold paths at FF are scan links and one SRAM write data input, each through one cell.
+runs/signoff.csv, doc/clock_report.rst, runs/placement.png and runs/density.png are this run's.
 
 Bench on the frozen RTL
 -----------------------
@@ -127,10 +241,11 @@ Checks on the RTL
 What was not run
 ----------------
 
-- The rest of the slew step, the final stage, the views, sign-off, the own checks on a layout,
-  the abstract check and the release folder.
-- Gate-level simulation of the new netlist, so the recovery sweep from the offer has run on the
-  RTL only.
+- Run 11 is not the release build: its ECO stage, final stage, views and sign-off ran after the
+  first attempt had been stopped, on the same build folder and at later commits. Run 12 builds
+  release 1.1 from a clean checkout in one go.
+- The buffer route of the slew step is not explained and did not run again; the stage now
+  buffers only loads over 304 ps, and nine pins stay between the aim of 288 ps and 304 ps.
 - Two weaknesses found by reading are open (README, What is open): a hand-made mutant of the
   receivers' hold without its ``hresetn`` term survives, and a core reset shorter than its
   minimum after scan shift can raise a false event.
