@@ -560,9 +560,9 @@ Run on the final views
 ~~~~~~~~~~~~~~~~~~~~~~
 
 On the views of run 11 (``make views`` on its final database, the copies in views/), every
-check passed (``ABSTRACT CHECK PASS``, 32 of 32). The broken copies (``make abstract-check-bad``)
-last ran on release 1.0's views of run 08e, where each failed on its own line alone, and were
-not run on release 1.1's. The slacks below are those with the parent's side of each port held
+check passed (``ABSTRACT CHECK PASS``, 32 of 32), and each of the four broken copies of
+``make abstract-check-bad`` failed on its own line alone (``ABSTRACT CHECK ON BROKEN VIEWS
+PASS``), the raised arcs at -20.0 ps. The slacks below are those with the parent's side of each port held
 to its budget. ``amb_tready`` now leaves through the gate of the core reset, so its setup slack
 fell from +279.0 ps in release 1.0 to +63.7 ps.
 

@@ -198,6 +198,12 @@ SAD engine's pair sums (15 levels) and from ``flash_tvalid`` to ``u_stream_in``;
 hold paths at FF are scan links and one SRAM write data input, each through one cell.
 runs/signoff.csv, doc/clock_report.rst, runs/placement.png and runs/density.png are this run's.
 
+Afterwards, on the same views and netlist, ``make abstract-check-bad`` saw each of its four
+broken copies fail on its own line alone (``ABSTRACT CHECK ON BROKEN VIEWS PASS (0 of 4
+missed)``), and ``make scan-shift-bad`` saw the shift fail on the copy with chain 3 two flops
+longer and on the one with chain 7's polarity reversed (``SCAN SHIFT ON BROKEN VIEWS PASS (0 of
+2 missed)``).
+
 Bench on the frozen RTL
 -----------------------
 
