@@ -357,9 +357,9 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
      - bench run ``test=recovery``, whose sweep of a two-cycle ``hresetn`` starts at the stripe
        offer (point 0). It fails at points 3 and 4 on the frozen RTL of release 1.0 and passes
        on the RTL of release 1.1, also with late-capturing synchronisers (``make sync-skew``).
-       Sign-off of release 1.1's layout passed on run 11, gate-level simulation of
-       ``test=recovery`` on its final netlist included (runs/run11_release.rst). Open until run
-       12, the build of release 1.1 from a clean checkout, passes
+       Sign-off of release 1.1 passed on run 12, its build from a clean checkout in one go,
+       gate-level simulation of ``test=recovery`` on its final netlist included
+       (runs/run12_release.rst)
    * - DR-30
      - high
      - ``amb_tready``, ``flash_tready`` and ``out_tvalid`` came from flops that take the

@@ -416,27 +416,25 @@ been simulated. ``make scan-shift-bad`` runs the same shift on two copies of the
 the length of chain 3 raised by two and one with the polarity of chain 7 reversed, and passes
 only if each copy fails at that chain's ``scan_out`` and nowhere else.
 
-The final netlist of the rebuild did not yet exist when the view was committed, so the shift ran
-at commit 3c9f44b on a netlist written with ``write_verilog`` from the rebuild's placed database
-(``3_place.odb``, stitched but without a clock tree). The 1.0 view was shifted by
-``scripts/scan_shift --threads 3`` directly, because ``make scan-shift`` needs the final
-database, and the broken copies by ``make scan-shift-bad SCAN_NETLIST=PLACED.v SCAN_THREADS=3``:
+On release 1.1, ``make scan-shift`` passed on the final netlist of run 12 with the committed
+view, 0 errors on every chain, and ``make scan-shift-bad`` on run 11's identical netlist ended
+``SCAN SHIFT ON BROKEN VIEWS PASS (0 of 2 missed)``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - result
-   * - 1.0 view
-     - ``SCAN SHIFT PASS``, 0 errors on every chain, 198 s to build, 3.0 GB
+   * - 1.1 view
+     - ``SCAN SHIFT PASS``, 0 errors on every chain (run 12)
    * - chain 3 stated at 2,220 flops
      - fails, 1,120 of 2,221 ``scan_out`` compares wrong on chain 3, no error elsewhere
-   * - chain 7 stated as inverted
-     - fails, 783 of 783 ``scan_out`` compares wrong on chain 7, no error elsewhere
+   * - chain 7 stated with the other polarity
+     - fails, 786 of 786 ``scan_out`` compares wrong on chain 7, no error elsewhere
 
-The target ended ``SCAN SHIFT ON BROKEN VIEWS PASS (0 of 2 missed)``. Both broken copies also
-give a view fault line, because the stated figure disagrees with the flop list, but the target
-counts a copy as caught only when its chain's ``scan_out`` compares fail.
+Both broken copies also give a view fault line, because the stated figure disagrees with the
+flop list, but the target counts a copy as caught only when its chain's ``scan_out`` compares
+fail.
 
 Supply
 ------
@@ -665,10 +663,10 @@ does not replace the block's own sign-off at its ports.
 Release 1.1
 -----------
 
-Release 1.1 is a new layout of the RTL with the copy race fix (DR-29) and the reset mends of
-DR-30 to DR-32, on the same outline, pin plan, grid and clock tree scheme as release 1.0. Run 11 built it and
-passed sign-off; its build from a clean checkout (run 12) has no verdict yet. views/ holds its
-views. For the parent the changes are these.
+Release 1.1 is a new layout of the RTL with the copy race fix (DR-29) and the reset mends of DR-30
+to DR-32, on the same outline, pin plan, grid and clock tree scheme as release 1.0. Run 11 built it
+and passed sign-off, and run 12 built it from a clean checkout of commit 6e04b7d in one go with the
+same result. views/ holds its views. For the parent the changes are these.
 
 - ``amb_tready``, ``flash_tready`` and ``out_tvalid`` fall as soon as ``core_rst_n`` falls, and
   ``hreadyout`` is high while ``hresetn`` is low (Resets). The func SDC holds a false path
@@ -698,14 +696,13 @@ Open items
   08e's SHA-256, so the figures above that name run 08e hold for it. The abstract check passes
   on run 09's views.
 - The block matcher finds the moved flash offset in 6.2% of the workload's blocks
-  (specification, Known limitation). The correction of DR-20 is not built in release 1.0.
+  (specification, Known limitation). The correction of DR-20 is built in neither release.
 - In release 1.0 a COMMIT written in the first ``hclk`` cycle after a two-cycle ``hresetn`` can
   be lost when the reset meets a copy request still crossing to the fabric side, and the next
   stripe then runs on the old tables (DR-29). Release 1.0 also transfers a stream beat on the
   first edge after ``core_rst_n`` falls (DR-30), holds ``hreadyout`` low in reset until the next
   edge (DR-31) and loses an event raised while ``hresetn`` is low (DR-32). No software
-  workaround has been tested. Release 1.1 carries the fixes, and is released once its build
-  from a clean checkout passes sign-off.
+  workaround has been tested. Release 1.1 (commit 6e04b7d, run 12) carries the fixes.
 - Neither layout has spare cells, so a later fix needs new cells in the base layers, as the
   copy race ECO did.
 - The synthesis has 86,801 logic cells in release 1.0 and 86,910 in the RTL of release 1.1,

@@ -155,6 +155,17 @@ clock tree is built. Hold is at FF. Area is the standard-cell area without the m
      - 0
      - 15,289
      - ``run11_release.rst``
+   * - 12
+     - 672d4ad (release 1.1), ``make signoff`` from a fresh clone of 6e04b7d
+     - final database, GDS, views and release folder, SIGNOFF PASS, every own check passing;
+       every figure and view equals run 11's
+     - +27.3 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0
+     - 0
+     - 15,289
+     - ``run12_release.rst``
 
 The lane count was set by trial synthesis (``trial_synthesis.rst``). ``placed.png`` is run 03,
 drawn by ``make runs/placed.png``, ``routed.png`` is run 06b, drawn by ``make runs/routed.png``, and ``placement.png`` and

@@ -43,7 +43,7 @@ Stage times are the flow's own log lines, and the ECO, final and view stages' fi
    * - views
      - 1 min 43 s
    * - sign-off beside the own checks, worst paths and abstract check
-     - SIGNOFF_TIME
+     - about 1 h 6 min (22:16 to 23:22 UTC)
 
 The detailed router's marker counts after each iteration equal run 11's (38,574, 6,359, 4,982,
 178, 9, 1, 1, 0). The ECO stage printed run 11's lines again, the timing swaps (135 slower)
@@ -72,4 +72,39 @@ hold buffers at 6.47% of cell area), idle power (3.1% of full load), the clock r
 52.9 ps), the scan shift of every chain, and the five worst paths of ``make worst-paths``
 (setup +27.3 ps at SS, hold +11.6 ps at FF).
 
-RESULTS
+Sign-off and release folder
+---------------------------
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 474 s
+   PASS  slack        42 of 42 items passed, 478 s
+   PASS  bench        16 of 16 items passed, 356 s
+   PASS  ir           2 of 2 items passed, 2625 s
+   PASS  drc          3 of 3 items passed, 3675 s
+   PASS  gatesim      24 of 24 items passed, 3750 s
+   PASS  mutants      2 of 2 items passed, 3941 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rukbat_nr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   XCHECK PASS
+   SYNC SKEW PASS
+   SCAN SHIFT PASS
+   CELL SHARES PASS
+   IDLE POWER PASS
+   ABSTRACT CHECK PASS (0 of 32 checks failed)
+   signoff: sign-off exit 0, own checks exit 0, release folder exit 0
+
+The whole command took 3 h 52 min (19:30:56 to 23:22:36 UTC). The rebuilt check found the
+views committed at 6e04b7d equal to those just built. Gate-level simulation ran every configured
+bench run on the synthesised and the final netlist at four draws, ``test=recovery`` with its
+sweep of ``hresetn`` from the stripe's offer among them, and every run passed. The figures that
+``--record`` wrote equal run 11's line for line, so runs/signoff.csv stands as committed, and the
+final database has run 11's SHA-256 (``41c99420ccc4...``). doc/clock_report.rst is run 12's, and
+differs from run 11's only in the run that it names.
+
+The release folder (build/release, with SHA256SUMS) holds the GDS (``829a73f80b247baf...``), the
+netlist (``70eea36764249649...``), the abstract, the timing models, arrivals and SDC views of
+each corner and mode, the chain view, sign-off's SPEF of each corner and the clock report.
+
+Release 1.1 is commit 6e04b7d, built by this run.
