@@ -393,7 +393,7 @@ complete sign-off run (SIGNOFF PASS). Runs are recorded in runs/.
        progress before it stops the streams then hangs.
      - The receivers keep their reference through the fabric's own reset and the two settle
        cycles and load it, with no event, only while the core is seen in reset. The event is
-       raised once the settle cycles are over.
+       raised once the settle cycles are over, unless a core reset is seen before then.
      - bench runs ``test=recovery`` (the last output beat taken two cycles into an eight-cycle
        ``hresetn``, STRIPE_DONE read about 40 ns after the release and ``irq`` raised once
        IRQ_ENABLE is written again) and ``test=framing`` (a framing error found during a

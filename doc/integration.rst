@@ -274,7 +274,7 @@ other's reset state.
   ``hclk`` cycles, so the first copy after a fabric reset can start up to six ``hclk`` cycles
   later. A COMMIT written in that time is kept.
 - An event that the core raises while ``hresetn`` is low sets its IRQ_STATUS bit once the reset
-  and its two settle cycles are over. IRQ_ENABLE is back at 0 then, so ``irq`` stays low until
+  and its two settle cycles are over, unless a core reset is seen before then. IRQ_ENABLE is back at 0 then, so ``irq`` stays low until
   the driver enables the bit.
 
 These rules are those of the RTL and of release 1.1. Release 1.0 is built from RTL that drives
@@ -675,7 +675,8 @@ same result. views/ holds its views. For the parent the changes are these.
   first copy after a fabric reset can start up to six ``hclk`` cycles (15 ns) later than in 1.0.
   A COMMIT written in that time is kept and taken by the copy that follows.
 - A STRIPE_DONE or FRAME_ERROR that the core raises while ``hresetn`` is low sets its
-  IRQ_STATUS bit once the reset and its two settle cycles are over.
+  IRQ_STATUS bit once the reset and its two settle cycles are over, unless a core reset is seen
+  before then.
 - The synthesis and placement are new. The abstract is byte for byte that of 1.0; the timing
   models, arrivals and SDC views are new, and ``amb_tready`` has 63.7 ps of setup slack left at
   its 400 ps budget (Abstract check). The core chains keep their lengths (2,218 to 2,219 flops),

@@ -344,7 +344,9 @@ Where requests meet
        result is the same as with the inputs aligned.
    * - ENABLE cleared during a stripe
      - The stripe runs to its end; the next one waits for ENABLE.
-   * - Core reset within four ``hclk`` cycles after a stripe's last output beat is accepted
+   * - Core reset within four ``hclk`` cycles after a stripe's last output beat is accepted,
+       or, for a stripe that ended while ``hresetn`` was low, before that reset's two settle
+       cycles are over
      - That stripe's STRIPE_DONE may be lost.
    * - ``hresetn`` alone during a stripe
      - The stripe runs to its end with its working copy and sets STRIPE_DONE, with ENABLE

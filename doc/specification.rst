@@ -227,7 +227,7 @@ is set.
 ENABLE only permits a stripe to start. A stripe in progress always runs to its end with its
 working copy, whether ENABLE is cleared during it or ``hresetn`` alone is asserted, and it sets
 STRIPE_DONE when it ends. If it ends while ``hresetn`` is low, STRIPE_DONE is set once the reset
-and its two settle cycles are over (see Resets). A driver that stops the streams must therefore
+and its two settle cycles are over, unless a core reset is seen before then (see Resets). A driver that stops the streams must therefore
 wait for STRIPE_DONE of the stripe in progress first.
 
 Framing errors
@@ -652,7 +652,8 @@ A reset of one domain alone returns that domain to idle and leaves the other run
   it. It loads the reference from its synchronised input, with no event, only while it sees the
   core in reset, so a core reset raises no false interrupt. An event (STRIPE_DONE, FRAME_ERROR)
   that the core raises while ``hresetn`` is low therefore sets its IRQ_STATUS bit once the reset
-  and its two settle cycles are over, and ``irq`` follows if the bit is enabled.
+  and its two settle cycles are over, unless a core reset is seen before then, and ``irq``
+  follows if the bit is enabled.
 
 Test
 ----
